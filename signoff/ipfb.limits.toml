@@ -95,3 +95,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 3240
+
+# outline at RTL freeze: 1.6:1 at 54% utilization of the final layout's cells, taps and macros
+# (18,739 um2 in the first full pass), with room for about half a point of repair cells
+[[goal]]
+figure = "die_area_um2"
+max = 36800
