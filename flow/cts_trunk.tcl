@@ -251,9 +251,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # macro clock pins
-# Each macro clock pin gets a buffer of its own beside the pin, fed from the leaf net of the nearest flop that
-# hangs below the same clock net. Hung on the leaf net directly, the pin and its wire took the leaf's flops to
-# 74 ps of slew at TT, over the 60 ps that sign-off allows.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the tree two levels above the leaf net
+# of the nearest flop that hangs below the same clock net. Hung on the leaf net directly, the pin and its wire
+# took the leaf's flops to 74 ps of slew at TT, over the 60 ps that sign-off allows. Fed from the leaf net
+# through the buffer (run r3), an SRAM was clocked up to 48 ps after the flops that write it, and 1,939 of the
+# 6,912 hold buffers led to SRAM inputs, while every SRAM path kept at least 150 ps of setup slack at SS. Two
+# levels up, the buffer's own delay about matches the two tree stages that it skips.
 set leaf_roots {}
 proc tree_net {net} {
   global leaf_roots
@@ -290,6 +293,14 @@ foreach entry $macro_pins {
       set nearest $net
       set best $distance
     }
+  }
+
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$nearest getFirstOutput]
+    if {$driver in {"" NULL} || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set nearest [[[$driver getInst] findITerm A] getNet]
   }
 
   set macro [$iterm getInst]
