@@ -18,13 +18,12 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 # barred because it has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) \
+ORFS_SETTINGS = DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   NUM_CORES=$(NUM_CORES) \
   CHANNELS=$(CHANNELS) \
   RTL_FILES='$(RTL_FILES)' \
   DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) WORK_HOME=$(ORFS_WORK)
 
 .PHONY: synth floorplan place FORCE
 FORCE:
@@ -53,6 +52,27 @@ $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.inputs
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.odb
 
 synth: $(BUILD_DIR)/1_synth.odb
+
+# synthesis per unit
+# The same recipe again with each instance of the top level kept as a module of its own, for the size table.
+# It writes only under build/unit_cells, so the layout's synthesis is never touched. The keep size is set out
+# of reach so that only the listed instances stay apart.
+UNIT_WORK = $(abspath build/unit_cells)
+UNIT_RESULTS = $(UNIT_WORK)/results/asap7/$(DESIGN)/base
+UNIT_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) WORK_HOME=$(UNIT_WORK) \
+  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=1000000000
+FLAT_NETLIST ?= $(BUILD_DIR)/1_synth.v
+
+.PHONY: unit-cells
+unit-cells:
+	rm -rf $(UNIT_WORK)
+	$(UNIT_SYNTH) do-yosys-canonicalize
+	units="$$(sed -n 's/^module \\\(.*\$$$(DESIGN)\.\(g_lane\[[0-9]\]\.\)\{0,1\}u_[a-z0-9_]*\)$$/\1/p' \
+	  $(UNIT_RESULTS)/1_1_yosys_canonicalize.rtlil | tr '\n' ' ')"; \
+	  test -n "$$units" && SYNTH_KEEP_MODULES="$$units" $(UNIT_SYNTH) do-yosys
+	$(PYTHON) $(PROJECT_DIR)/flow/unit_cells.py --hierarchical $(UNIT_RESULTS)/1_2_yosys.v --flat $(FLAT_NETLIST) \
+	  >build/unit_cells.txt
+	cat build/unit_cells.txt
 
 # openroad stages
 define stage
