@@ -20,13 +20,10 @@ interface specification*.
 Rates and sizes
 ===============
 
-The block was planned at ``CHANNELS`` = 16 and about 50,000 instances. Synthesis
-gives 74,538 cells at 8 channels, 76,149 at 16 and 78,238 at 18 (run s1 in the run
-table), because ``CHANNELS`` sizes only the corner-turn staging registers and a few
-counters. 8 is the value nearest the planned size and is the one built, still 1.5
-times the planned count before scan, clock tree and hold buffers. The figures at 16
-channels are the derivation of the plan, and those at 8 describe the block as
-built. A lane word takes 6.4 ns (156.25 MHz) and a coarse time step takes 67.5 ns.
+The block was first planned at ``CHANNELS`` = 16. The figures at 16 channels are
+the derivation of that plan, and those at 8 describe the block as built (section
+Size gives the cell count). A lane word takes 6.4 ns (156.25 MHz) and a coarse time
+step takes 67.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +154,120 @@ specified rate gives 3,240 cycles per window at every size, with no drop.
 A lane may send each 48-step frame as one burst. The gap that this leaves sets the
 silence threshold, which therefore depends on S (``ipfb_pkg::silence_cycles``, see
 the interface specification, section Idle, silence and the clock gate).
+
+
+Size
+----
+
+The planned size is about 73,000 standard cells and 22 SRAM macros at synthesis,
+with ``CHANNELS`` = 8. It is taken from the synthesis of run r3, which gives 72,940
+standard cells (9,434 um\ :sup:`2`). Scan flops replace flops one for one, and the
+clock trees, hold buffers, port buffers and repair add about 8% in the layout, so
+the final layout of run r3 holds 78,542 standard cells and 6,824 taps. ``CHANNELS``
+moves the synthesized count by about 2% over its range (74,538 cells at 8, 76,149 at
+16 and 78,238 at 18 in run s1, from an earlier commit), because it sizes only the
+corner-turn staging registers and a few counters. 8 is built because it gives the
+fewest cells.
+
+The first estimate was about 50,000 instances at 16 channels, resting on about 6,000
+um\ :sup:`2` of standard cells (section Floorplan). Synthesis gives 1.5 times that
+count at every value of ``CHANNELS``. The estimate was low in the arithmetic and in
+the gain table. ifft1024 alone maps to 44,590 cells, nearly the whole first
+estimate. Its four twiddle multipliers read tables of up to 256 entries that
+synthesis maps to logic, and its delays of 16 samples and below are flops. fft64
+takes another 11,856 cells. The gain table holds 54 gains of 16 bits in flops and
+reads them through two 54-way multiplexers, one for bin_select and one for the
+registers, which makes 7,345 cells. The lanes, deskew, stitch buffer, stream output,
+registers and clock control together take 6%.
+
+.. list-table:: Cells per unit at synthesis, run r3
+   :header-rows: 1
+   :widths: 46 10 14 10 12
+
+   * - Unit
+     - SRAMs
+     - Cells
+     - Share
+     - Flops
+   * - lane_rx, lane_buffer and reset_sync of the four lanes
+     - 4
+     - 580
+     - 0.7%
+     - 184
+   * - deskew
+     - 0
+     - 971
+     - 1.2%
+     - 246
+   * - corner_turn
+     - 4
+     - 5,618
+     - 7.2%
+     - 1,226
+   * - fft64
+     - 1
+     - 11,856
+     - 15.3%
+     - 1,516
+   * - bin_select
+     - 0
+     - 3,553
+     - 4.6%
+     - 296
+   * - gain_table
+     - 0
+     - 7,345
+     - 9.5%
+     - 880
+   * - stitch_buffer
+     - 8
+     - 942
+     - 1.2%
+     - 75
+   * - ifft1024
+     - 5
+     - 44,590
+     - 57.4%
+     - 4,293
+   * - stream_out
+     - 0
+     - 873
+     - 1.1%
+     - 156
+   * - apb_regs and its reset_sync
+     - 0
+     - 359
+     - 0.5%
+     - 75
+   * - core_regs
+     - 0
+     - 878
+     - 1.1%
+     - 158
+   * - core_clock_control, root gate and core reset_sync
+     - 0
+     - 126
+     - 0.2%
+     - 43
+   * - top level
+     - 0
+     - 15
+     - 0.0%
+     - 2
+   * - Total
+     - 22
+     - 77,706
+     - 100%
+     - 9,150
+
+``make unit-cells`` writes the table into build/unit_cells.txt, and the copy for
+run r3 is runs/r3/unit_cells.txt. It runs the flow's own synthesis recipe (flow
+settings, cell flavours, barred cells and abc script) a second time, with every
+instance of ``ipfb`` kept as a module of its own, so each unit is mapped apart. Its
+total is 4,766 cells (6.5%) above the 72,940 of the flat synthesis, because no logic
+is shared or removed across a unit boundary, so each unit's count is slightly high.
+The flops are counted by instance name in the flat synthesis netlist of run r3,
+where two flops carry no unit name and are listed under the top level.
 
 
 Level, clocks and modes

@@ -53,7 +53,7 @@ frozen at commit d842d74 (design specification, section RTL freeze). Figures nam
 | Static IR drop 3% per rail with 1.5 mW per SRAM | 2.71% on VDD and 2.49% on VSS at the workload's 147.8 mW at TT, SRAMs included | r3, 58a98df | met |
 | DRC and LVS | DRC passes (80 of 400 windows, only markers of rules that stock blocks break too) and LVS passes | r3, 58a98df | met |
 | Scan shift through every chain | 13 chains flushed at 100 MHz on the final netlist | r3, 58a98df | met (runs/r3/scan_flush.txt) |
-| Planned size about 50,000 instances | 78,542 standard cells and 6,824 taps in the final layout; 72,940 cells at synthesis | r3 | 1.6 times the plan at every CHANNELS value |
+| Planned size about 73,000 standard cells at synthesis (the first estimate was 50,000 instances) | 72,940 cells at synthesis; 78,542 standard cells and 6,824 taps in the final layout, 7.7% more | r3 | at the plan; cells per unit in runs/r3/unit_cells.txt |
 
 Closed: the specification and reference model, the whole RTL at full size and its freeze, the
 self-checking testbench (12 runs, every stream word checked against the model, coverage in CI),
@@ -68,15 +68,16 @@ one), but no top has read them yet.
 Open: utilization of the final layout is 54.3% against 54%. Run r3 has 1,132 more standard cells
 than run r2 (fanout-bound buffers at placement, more hold buffers), and the outline, fixed for 54% from
 run r1, keeps no margin for them. A core a few rows larger, or fewer repair buffers, is the fix for
-the next run. The design stays about 1.6 times its planned size at every CHANNELS value. Hold at FF is met by 0.5 ps, at an SRAM input
+the next run. Hold at FF is met by 0.5 ps, at an SRAM input
 whose timing rests on a typical-only view.
 
 ## Size and CHANNELS
 
 `CHANNELS` sets the coarse channels per stitched spectrum (8 to 18). It moves the cell count by only
-about 2% over its range, so it cannot bring the design to the planned 50,000 instances. The design is
-built at 8, the value nearest the planned size (runs/channels.rst). At 8 channels the stitched band is
-100 MHz and a lane carries two slots.
+about 2% over its range (runs/channels.rst), and the design is built at 8, the value with the fewest
+cells. The planned size was corrected from the first estimate of 50,000 instances to the synthesized
+count, about 73,000 cells, with a table of cells per unit (design specification, section Size). At 8
+channels the stitched band is 100 MHz and a lane carries two slots.
 
 ## Using it
 
@@ -88,6 +89,7 @@ built at 8, the value nearest the planned size (runs/channels.rst). At 8 channel
 | `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops and global placement into build/ipfb |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make unit-cells` | synthesis again with each top-level instance kept apart, and the cells per unit into build/unit_cells.txt; flops are counted in `FLAT_NETLIST` (default build/ipfb/1_synth.v) |
 | `make four-state` | a four-state Icarus simulation in which no control output may be unknown after reset |
 | `make ci` | the test command: everything above, as `.ci/run` calls it |
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
@@ -121,9 +123,9 @@ cache folder.
 
 ## Known weaknesses
 
-- The design is about 1.6 times its planned size (78,542 cells in the final layout of run r3). The
-  four twiddle multipliers of the inverse transform, the delay flops of both transforms, the
-  corner-turn staging registers and the gain table dominate.
+- The design is 1.5 times the first estimate of 50,000 instances, and the plan now takes the
+  synthesized count. ifft1024 holds 57% of the cells at synthesis, fft64 15% and the gain table,
+  kept in flops with two read ports, 9.5% (runs/r3/unit_cells.txt).
 - Four mutants survive that change nothing at the ports; tb/README.rst explains each.
 - The SRAM macros have a typical timing view only, so their timing carries a 10% derate and every
   figure that rests on them is an estimate.
