@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
-  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio
+  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures
 
 all: place
 
@@ -96,3 +96,9 @@ signoff: finish gds
 
 unit:
 	tests/unit/run.sh
+
+# figures of the integration notes, read from the hand-off views
+handoff-figures:
+	@mkdir -p build
+	$(PYTHON) flow/handoff_figures.py $(VIEWS_DIR) >build/handoff_figures.txt
+	cat build/handoff_figures.txt

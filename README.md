@@ -96,6 +96,7 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 | `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, fill, the final database, netlist, SPEF and GDS |
 | `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks (`make own-checks`) |
+| `make handoff-figures` | outline, pin spans, supply straps, obstructions and the Liberty port and clock figures of the views in build/ipfb/views, into build/handoff_figures.txt |
 
 The test command is `make ci`, called by `.ci/run`, which installs what it needs and runs with an
 empty HOME.
