@@ -89,10 +89,10 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 | `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops and global placement into build/ipfb |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
-| `make unit-cells` | synthesis again with each top-level instance kept apart, and the cells per unit into build/unit_cells.txt; flops are counted in `FLAT_NETLIST` (default build/ipfb/1_synth.v) |
 | `make four-state` | a four-state Icarus simulation in which no control output may be unknown after reset |
 | `make ci` | the test command: everything above, as `.ci/run` calls it |
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
+| `make unit-cells` | synthesis again with each top-level instance kept apart, and the cells per unit into build/unit_cells.txt; flops are counted in `FLAT_NETLIST` (default build/ipfb/1_synth.v) |
 | `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, fill, the final database, netlist, SPEF and GDS |
 | `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks (`make own-checks`) |
