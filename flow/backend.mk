@@ -14,7 +14,11 @@ $(eval $(call stage,5_1_grt,4_cts,global_route,$(SDC) $(PROJECT_DIR)/flow/corner
 $(eval $(call stage,5_1_hold,5_1_grt,grt_hold,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
 $(eval $(call stage,5_route,5_1_hold,route,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
 $(eval $(call stage,5_2_eco,5_route,eco,$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/clock_balance.tcl))
-$(eval $(call stage,final,5_2_eco,finish,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
+# cell edits on the routed database, with the touched nets routed again
+ECO_EDITS ?= $(PROJECT_DIR)/flow/eco_hold.tcl
+export ECO_EDITS
+$(eval $(call stage,5_3_eco,5_2_eco,eco_route,$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(ECO_EDITS)))
+$(eval $(call stage,final,5_3_eco,finish,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
 
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_1_scan.odb
 $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
@@ -48,7 +52,7 @@ global-route: $(BUILD_DIR)/5_1_hold.odb
 
 route: $(BUILD_DIR)/5_route.odb
 
-eco: $(BUILD_DIR)/5_2_eco.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/synth.v
 

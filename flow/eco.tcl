@@ -27,6 +27,11 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The SDC picks the reference register of each port budget by the arrivals that it sees, so it is read again
+# on the extracted parasitics, and again once the clock is balanced.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 timing_summary $reports/5_eco_before.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_eco_hold_before.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/5_eco_setup_before.txt
@@ -38,6 +43,8 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 set balance [open $reports/5_eco_clock_balance.txt w]
 set swapped [balance_core_clock $balance]
 close $balance
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 timing_summary $reports/5_eco_balanced.txt
 
 # threshold swaps

@@ -30,6 +30,13 @@ write_spef $final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final.spef
 }
+
+# port budgets
+# The SDC picks its reference register for each budget by the arrivals that it sees when it is read, so it is
+# read again on the extracted parasitics, as sign-off reads it. Read before them, it took another register on
+# run r3 and gave setup at SS 3.1 ps below sign-off's.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set report [open $reports/6_final_timing.txt w]
 foreach corner {slow fast} {
   set setup [sta::worst_slack -corner $corner -max]
