@@ -700,10 +700,16 @@ reached 66% after placement at 16 channels (run p0), because synthesis gives abo
 9,300 um\ :sup:`2` of standard cells even at 8 channels (run s1), against the 6,000
 assumed. The first routed pass (run r1) was therefore built on a larger core of
 36,970 um\ :sup:`2` and came to 50.0% with 18,485 um\ :sup:`2` of cells, taps and
-macros. The outline below is fixed from that figure at RTL freeze: 18,485 um\ :sup:`2`
-at 54% needs 34,230 um\ :sup:`2` of core, and 541 rows are the nearest whole number
-at or above it, which leaves room for the port buffers and the repair that run r1 did
-not have.
+macros. A core of 541 rows was fixed from that figure at RTL freeze, but the final
+layout of run r3 grew to 18,739 um\ :sup:`2` (54.3% of that core), because the tree,
+repair and hold stages add cells that run r1 did not have (1,132 more standard cells
+in run r3 than in run r2).
+
+The outline below is therefore derived from the final layout of run r3, with those
+stages included. Its 18,739 um\ :sup:`2` at 54% need 34,702 um\ :sup:`2` of core. The
+die area may not exceed 36,800 um\ :sup:`2`, which at 1.6:1 allows at most 545 rows.
+Those 545 rows put run r3's areas at 53.5%, and the half point left is kept for the
+hold repair that a 5 ps margin at FF adds.
 
 .. list-table::
    :header-rows: 1
@@ -712,11 +718,11 @@ not have.
    * - Figure
      - Value
    * - Die
-     - 240.6 x 150.4 um (240.624 x 150.390)
+     - 242.4 x 151.5 um (242.352 x 151.470), 36,709 um\ :sup:`2`
    * - Core
-     - 236.3 x 146.1 um, 34,517 um\ :sup:`2`
+     - 238.0 x 147.2 um (238.032 x 147.150), 35,026 um\ :sup:`2`
    * - Rows
-     - 541 (``CORE_ROWS``), 0.27 um high
+     - 545 (``CORE_ROWS``), 0.27 um high
    * - Margin, die to core
      - 2.16 um on every side, a whole number of rows and of M4 pitches
    * - Utilization of the final layout
@@ -724,8 +730,8 @@ not have.
 
 The core height is set by the number of rows, and the width follows from the 1.6:1
 die. Data flows from west to east. The regions of the plan were drawn for a 210 um
-core, and every x position is stretched by the ratio of the core widths (236.3/210 =
-1.125). The macros keep their size, so the channels between them grow by more than
+core, and every x position is stretched by the ratio of the core widths (238.0/210 =
+1.133). The macros keep their size, so the channels between them grow by more than
 that ratio.
 
 .. list-table::
@@ -734,29 +740,29 @@ that ratio.
 
    * - Region (x from the west core edge)
      - Contents
-   * - 0 to 25.6 um
+   * - 0 to 25.8 um
      - Four lane bands stacked south to north, lane 0 southmost, each a quarter of
-       the core height (36.5 um). The lane buffer is flush with the west edge at the
+       the core height (36.8 um). The lane buffer is flush with the west edge at the
        top of its band, in MY with its pins facing east. The lane pins and rx flops
        use the rest of the band's west edge. The write data, the core-side
-       synchronizers and deskew lie in the 18.7 um east of the lane buffers.
-   * - 25.6 to 76.8 um
+       synchronizers and deskew lie in the 18.9 um east of the lane buffers.
+   * - 25.8 to 77.4 um
      - Corner-turn banks, two flush with the north edge and two with the south edge,
        each pair facing a common channel (MY on the west, R0 on the east). Write
        staging and window reads sit in the middle band.
-   * - 76.8 to 125.7 um
+   * - 77.4 to 126.6 um
      - fft64 with its delay macro on the south edge, bin_select, gain_table,
        apb_regs under the APB pins, the core root gate under core_clk.
-   * - 125.7 to 184.0 um
+   * - 126.6 to 185.3 um
      - Stitch banks X flush with the north edge and Y with the south edge, four per
        edge in two face-to-face pairs.
-   * - 184.0 um to the east edge
+   * - 185.3 um to the east edge
      - ifft1024 delay macros in pipeline order (spans 32, 64 and 128 on the north
        edge, 256 and 512 on the south edge), stream_out at the east edge.
 
 Macros use R0 or MY only and sit flush with the north, south or west core edge.
 Every macro of this kit has its signal pins on its west side in R0, so MY is used
-where the pins must face east. The positions below are those of the 541-row
+where the pins must face east. The positions below are those of the 545-row
 outline, with x measured from the west core edge to the macro's west side.
 
 .. list-table::
@@ -777,62 +783,62 @@ outline, with x measured from the west core edge to the macro's west side.
      - 2
      - north and south
      - MY
-     - 24.73
+     - 24.95
    * - corner-turn banks 1 and 3
      - 2
      - north and south
      - R0
-     - 54.81
+     - 55.24
    * - fft64 delay 32
      - 1
      - south
      - R0
-     - 83.27
+     - 83.86
    * - stitch banks 0 and 4
      - 2
      - north and south
      - MY
-     - 121.55
+     - 122.42
    * - stitch banks 1 and 5
      - 2
      - north and south
      - R0
-     - 139.91
+     - 140.94
    * - stitch banks 2 and 6
      - 2
      - north and south
      - MY
-     - 149.36
+     - 150.44
    * - stitch banks 3 and 7
      - 2
      - north and south
      - R0
-     - 167.78
+     - 168.97
    * - ifft1024 delay 32
      - 1
      - north
      - R0
-     - 185.65
+     - 187.00
    * - ifft1024 delay 64
      - 1
      - north
      - R0
-     - 200.39
+     - 201.85
    * - ifft1024 delay 128
      - 1
      - north
      - R0
-     - 217.67
+     - 219.24
    * - ifft1024 delay 256
      - 1
      - south
      - R0
-     - 184.52
+     - 185.87
    * - ifft1024 delay 512
      - 1
      - south
      - R0
-     - 210.44
+     - 211.95
 
 Each macro needs a channel on its pin side wide enough for about five hold buffers
 per input pin. The channels as placed are listed below. A soft blockage 6 um deep
@@ -847,23 +853,23 @@ are 12 of them.
    * - Channel
      - Width (um)
    * - lane buffers to corner-turn banks 0 and 2
-     - 18.7
+     - 18.9
    * - corner-turn pairs
-     - 13.4
+     - 13.6
    * - corner-turn banks 1 and 3 to the fft64 delay
-     - 11.7
+     - 11.9
    * - stitch pairs
-     - 10.0
+     - 10.2
    * - stitch bank 3 to ifft1024 delay 32
-     - 9.5
+     - 9.7
    * - ifft1024 delay 32 to delay 64
-     - 8.7
+     - 8.8
    * - ifft1024 delay 64 to delay 128
-     - 8.9
+     - 9.0
    * - stitch bank 7 to ifft1024 delay 256
-     - 8.4
+     - 8.5
    * - ifft1024 delay 256 to delay 512
-     - 9.2
+     - 9.4
 
 Signals route on M2 to M7, clocks on M4 to M7. Tap cells (TAPCELL_ASAP7_75t_L)
 stand 50 um apart in a row with neighbouring rows offset by 25 um, so no cell is
@@ -897,14 +903,14 @@ at least eight tracks apart. Positions are from the west or south core edge.
      - 84 (21 per lane)
    * - North
      - core_clk and core_rst_n within 1 um of the centre, APB with pclk and presetn
-       from 74.3 to 117.0 um
+       from 85.7 to 117.6 um
      - 2 + 84
    * - East
      - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tready,
        within 15 um of mid-height
      - 37
    * - South
-     - test_mode, scan_en, scan_in, scan_out, from 94.5 to 117.0 um
+     - test_mode, scan_en, scan_in, scan_out, from 106.1 to 116.5 um
      - 28
 
 
