@@ -56,11 +56,20 @@ gds: $(BUILD_DIR)/final.gds
 
 # hand-off views
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_SDC = $(BUILD_DIR)/views_constraints.sdc
 
-$(VIEWS_DIR)/ipfb_%.lib: $(BUILD_DIR)/final.odb $(PROJECT_DIR)/flow/views.tcl $(SDC)
+# The views are written from a copy of the SDC without its port driver, because write_timing_model counts the
+# clock port's driver into every arc. A later set_drive 0 does not take the driving cell away.
+$(VIEWS_SDC): $(SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< >$@.new
+	! grep -q '^[^#]*set_driv' $@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/ipfb_%.lib: $(BUILD_DIR)/final.odb $(PROJECT_DIR)/flow/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
 	INPUT_DB=$(BUILD_DIR)/final.odb VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(BUILD_DIR)/final.spef \
-	  SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(VIEWS_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/views_$*.log $(PROJECT_DIR)/flow/views.tcl
 
 views: $(VIEWS_DIR)/ipfb_slow.lib $(VIEWS_DIR)/ipfb_fast.lib $(BUILD_DIR)/final.gds

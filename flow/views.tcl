@@ -21,9 +21,6 @@ foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x3
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The port driver of the SDC would be counted into every arc of the view, so inputs are driven ideally here.
-set_drive 0 [all_inputs]
-
 # parasitics of the final layout, or the global routes before it exists
 if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
