@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
-  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio
+  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio check-views
 
 all: place
 
@@ -80,6 +80,13 @@ scan-flush: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	  tests/models/ICGx2_ASAP7_75t_L.sv macros/*.sv >$(CHECK_DIR)/scan/build.log
 	$(CHECK_DIR)/scan/obj/Vscan_flush_tb +chains=$(SCAN_CHAINS) | tee $(CHECK_DIR)/scan/flush.log
 	grep -q "^SCAN FLUSH PASS" $(CHECK_DIR)/scan/flush.log
+
+# the hand-off views as make views left them; nothing here rebuilds the layout
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -threads 3 checks/views.tcl | tee $(CHECK_DIR)/views.txt
+	tail -n 1 $(CHECK_DIR)/views.txt | grep -q "VIEWS PASS"
 
 power-idle:
 	$(SIGNOFF) run signoff/ipfb-idle.toml -j $(THREADS) --only power -D power_run=test=sleep

@@ -61,9 +61,10 @@ the constraints of both modes, and the flow from synthesis through scan stitchin
 tree, routing and the threshold-swap ECO to the final layout, GDS and a whole sign-off run that
 passes. signoff/pending lists the one own check that fails.
 
-The hand-off views were built from the layout of run r3 with `make views` (one session a corner;
-m_axis_tvalid's clock-to-output is 473 to 705 ps in the slow view and 279 to 385 ps in the fast
-one), but no top has read them yet.
+The hand-off views were built from the layout of run r3 with `make views`, one session a corner and
+without the SDC's port driver (run v1). m_axis_tvalid's clock-to-output over the view's load range
+is 454 to 686 ps in the slow view and 271 to 376 ps in the fast one. `make check-views` passes on
+them, but no top has read them yet.
 
 Open: utilization of the final layout is 54.3% against 54%. Run r3 has 1,132 more standard cells
 than run r2 (fanout-bound buffers at placement, more hold buffers), and the outline, fixed for 54% from
@@ -93,6 +94,7 @@ built at 8, the value nearest the planned size (runs/channels.rst). At 8 channel
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
 | `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, fill, the final database, netlist, SPEF and GDS |
 | `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC |
+| `make check-views` | reads the views back against the final layout and the SDC (Own checks, section Hand-off views) |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks (`make own-checks`) |
 
 The test command is `make ci`, called by `.ci/run`, which installs what it needs and runs with an
@@ -114,7 +116,7 @@ cache folder.
 | tests/cases/ | testbench vectors written by the model; tests/unit/ unit testbenches; tests/models/ simulation models of the two kit cells the RTL instantiates |
 | constraints/ | the SDC for both modes |
 | flow/ | ORFS synthesis settings and the project's own stages |
-| checks/ | own checks: floorplan and scan targets, four-state reset simulation, scan flush, Gray buses, clock trees, SLVT share, power ratio |
+| checks/ | own checks: floorplan and scan targets, four-state reset simulation, scan flush, Gray buses, clock trees, SLVT share, power ratio, hand-off views |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | the specification, the interface, the design review table and integration notes |
 | runs/ | the run table and a record of each run that decided something |
@@ -144,6 +146,9 @@ cache folder.
   the extracted layout (core_clk skew 62.2 ps before, 49.9 ps after, run r3).
 - The finish stage's setup figure on run r3 (+1.1 ps at SS) is 3.1 ps below the ECO stage's and
   sign-off's on the same wires; the cause was not looked into.
+- The Liberty views leave each output driver's delay into the block's own port net out of the
+  clock-to-output, so they are early by up to 86.7 ps at SS (scan_out[10], 32.6 fF of port net),
+  12.3 ps on the stream and 8.3 ps on APB (run v1).
 - Two make targets of the flow started at once in one checkout can race on a stage's input-hash
   file and restart synthesis, although no input changed. Run the own checks one make at a time, or
   with `-o` on the final files.
