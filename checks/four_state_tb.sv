@@ -41,27 +41,49 @@ module four_state_tb;
     .test_mode (1'b0), .scan_en (1'b0), .scan_in (13'h0), .scan_out (scan_out)
   );
 
-  // every control output, after every reset has acted
-  logic [18:0] controls;
-  assign controls = {m_axis_tvalid, m_axis_tlast, m_axis_tuser, apb_pready, apb_pslverr, apb_irq, scan_out};
-
-  integer cycle;
+  // control outputs
+  // each output is tested on its own, because a packed vector of the wrong width drops its top bits silently
   integer failures = 0;
+  string view = "rtl";
+
+  task automatic check_controls;
+    string unknown;
+    unknown = "";
+    if ($isunknown(m_axis_tvalid)) unknown = {unknown, " m_axis_tvalid"};
+    if ($isunknown(m_axis_tlast)) unknown = {unknown, " m_axis_tlast"};
+    if ($isunknown(m_axis_tuser)) unknown = {unknown, " m_axis_tuser"};
+    if ($isunknown(apb_pready)) unknown = {unknown, " apb_pready"};
+    if ($isunknown(apb_pslverr)) unknown = {unknown, " apb_pslverr"};
+    if ($isunknown(apb_irq)) unknown = {unknown, " apb_irq"};
+    if ($isunknown(scan_out)) unknown = {unknown, " scan_out"};
+    if (unknown != "") begin
+      failures = failures + 1;
+      if (failures < 5) $display("unknown at %0t:%s", $time, unknown);
+    end
+  endtask
+
+  // reset held, then released
+  // every synchronizer has passed the reset on by 100 ns, so the outputs must be known from there on
+  integer cycle;
 
   initial begin
-    #200;
+    void'($value$plusargs("view=%s", view));
+    #100;
+    while ($time < 200) begin
+      @(negedge core_clk);
+      check_controls();
+    end
+
     core_rst_n = 1'b1;
     presetn = 1'b1;
     rx_rst_n = 4'hf;
     for (cycle = 0; cycle < 2000; cycle = cycle + 1) begin
       @(negedge core_clk);
-      if ($isunknown(controls)) begin
-        failures = failures + 1;
-        if (failures < 5) $display("unknown control output at %0t: %b", $time, controls);
-      end
+      check_controls();
     end
-    if (failures == 0) $display("FOUR-STATE PASS: no control output unknown in 2000 core cycles after reset");
-    else $display("FOUR-STATE FAIL: %0d cycles with an unknown control output", failures);
+
+    if (failures == 0) $display("FOUR-STATE PASS (%s): no control output unknown from 100 ns into reset to 2000 core cycles after it", view);
+    else $display("FOUR-STATE FAIL (%s): %0d cycles with an unknown control output", view, failures);
     $finish;
   end
 
