@@ -40,12 +40,29 @@ test: ci
 RTL_ORDERED = rtl/ipfb_pkg.sv rtl/twiddle_64_pkg.sv rtl/twiddle_1024_pkg.sv \
   $(filter-out rtl/ipfb_pkg.sv rtl/twiddle_64_pkg.sv rtl/twiddle_1024_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+FOUR_STATE_DIR = build/checks/four_state
+FOUR_STATE_MODELS = tests/models/DFFHQNx1_ASAP7_75t_L.sv tests/models/ICGx2_ASAP7_75t_L.sv $(wildcard macros/*.sv)
+YOSYS_SIMCELLS = $(shell yosys-config --datdir)/simcells.v
+FOUR_STATE_SYNTH = read_verilog -sv -lib $(FOUR_STATE_MODELS); \
+  read_slang --ignore-assertions --top ipfb $(RTL_ORDERED); \
+  synth -flatten -top ipfb; dfflegalize -cell $$_DFF_P_ x; opt_clean; \
+  write_verilog -noattr -noexpr $(FOUR_STATE_DIR)/gates.v
+
+# rtl, then generic gates
+# dfflegalize turns every enable and synchronous reset into gates in front of a plain flop, because the models of
+# yosys's flops with those pins take a branch on an unknown control, as the rtl does, instead of giving an unknown
 four-state:
-	@mkdir -p build/checks
-	iverilog -g2012 -o build/checks/four_state.vvp -s four_state_tb checks/four_state_tb.sv \
-	  $(RTL_ORDERED) macros/*.sv tests/models/*.sv
-	vvp -n build/checks/four_state.vvp | tee build/checks/four_state.log
-	grep -q "FOUR-STATE PASS" build/checks/four_state.log
+	@rm -rf $(FOUR_STATE_DIR)
+	@mkdir -p $(FOUR_STATE_DIR)
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/rtl.vvp -s four_state_tb checks/four_state_tb.sv \
+	  $(RTL_ORDERED) $(FOUR_STATE_MODELS)
+	vvp -n $(FOUR_STATE_DIR)/rtl.vvp +view=rtl | tee $(FOUR_STATE_DIR)/rtl.log
+	yosys -q -l $(FOUR_STATE_DIR)/synth.log -p '$(FOUR_STATE_SYNTH)'
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/gates.vvp -s four_state_tb checks/four_state_tb.sv \
+	  $(FOUR_STATE_DIR)/gates.v $(YOSYS_SIMCELLS) $(FOUR_STATE_MODELS)
+	vvp -n $(FOUR_STATE_DIR)/gates.vvp +view=gates | tee $(FOUR_STATE_DIR)/gates.log
+	grep -q "^FOUR-STATE PASS (rtl)" $(FOUR_STATE_DIR)/rtl.log
+	grep -q "^FOUR-STATE PASS (gates)" $(FOUR_STATE_DIR)/gates.log
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \
