@@ -119,3 +119,13 @@ reason = "no writable register has bits above 15"
 patch = "tests/faults/stream_flags_reset.patch"
 command = "make four-state"
 says = "FOUR-STATE FAIL"
+
+[[fault]]
+patch = "tests/faults/stream_valid_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+patch = "tests/faults/apb_ready_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
