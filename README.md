@@ -88,7 +88,7 @@ built at 8, the value nearest the planned size (runs/channels.rst). At 8 channel
 | `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops and global placement into build/ipfb |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
-| `make four-state` | a four-state Icarus simulation in which no control output may be unknown after reset |
+| `make four-state` | four-state Icarus simulations of the RTL and of a generic gate netlist, in which no control output may be unknown during or after reset |
 | `make ci` | the test command: everything above, as `.ci/run` calls it |
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
 | `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, fill, the final database, netlist, SPEF and GDS |
@@ -127,11 +127,10 @@ cache folder.
 - Four mutants survive that change nothing at the ports; tb/README.rst explains each.
 - The SRAM macros have a typical timing view only, so their timing carries a 10% derate and every
   figure that rests on them is an estimate.
-- The four-state reset simulation is optimistic about unknowns. A register whose reset was removed
-  still became known when its functional branch assigns a constant, because an unknown reset takes
-  the functional branch while the reset synchronizers fill: removing the reset of m_axis_tvalid or
-  of apb_pready went unseen. It does fail when the stream flags lose their reset, and that fault is
-  listed in the sign-off configuration.
+- The four-state reset simulation judges a generic gate netlist that Yosys synthesizes from the RTL,
+  not the kit netlist that is placed. The synthesis netlist of run r3 passes the bench as well, but
+  the listed faults were not tried on a kit netlist. Only the control outputs are judged, so a
+  missing reset is seen only where it reaches one of them.
 - Hold at FF is met by 0.5 ps and setup at SS by 4.2 ps. The ECO stage only swaps threshold
   flavours, so it cannot add delay where a path's cells are already the slowest flavour. Repair
   that moves or adds cells needs the routed nets to be routed again, which sent the detailed router
