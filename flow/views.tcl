@@ -18,8 +18,6 @@ foreach vt {L R SL} {
 foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # parasitics of the final layout, or the global routes before it exists
 if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
@@ -28,6 +26,11 @@ if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -global_routing
 }
+
+# The SDC picks the reference register of each port budget by the arrivals that it sees, so it is read once
+# the parasitics are in.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ipfb_$corner $views/ipfb_$corner.lib
 
