@@ -8,7 +8,8 @@ include flow/flow.mk
 include flow/backend.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
-  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures check-views
+  check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures check-views \
+  check-floorplan-final
 
 all: place
 
@@ -85,6 +86,11 @@ check-clock-tree: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 3 checks/clock_tree.tcl | tee $(CHECK_DIR)/clock_tree.txt
 	tail -n 1 $(CHECK_DIR)/clock_tree.txt | grep -q "CLOCK TREE PASS"
 
+check-floorplan-final: $(FINAL_DB) $(SCAN_CHAINS)
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_CHAINS=$(SCAN_CHAINS) \
+	  $(OPENROAD) -exit -no_init checks/floorplan.tcl | tee $(CHECK_DIR)/floorplan_final.txt
+
 check-vt: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init checks/vt_share.tcl
 
@@ -111,7 +117,7 @@ power-idle:
 power-ratio:
 	$(PYTHON) checks/power_ratio.py --full build/signoff/ipfb/report.json --idle build/signoff/ipfb-idle/report.json
 
-own-checks: four-state check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio
+own-checks: four-state check-floorplan-final check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 signoff: finish gds
