@@ -107,12 +107,13 @@ First review
        60% utilization on the final layout once about 5,900 hold buffers, taps and
        8 to 24% growth are added.
      - medium
-     - The outline is fixed at RTL freeze from the final layout of the first routed
-       pass for 54%, a 236.3 x 146.1 um core of 541 rows.
+     - The outline is derived from the final layout of run r3 (18,739 um\ :sup:`2` of
+       cells, taps and macros, tree, repair and hold stages included) inside the
+       die-area goal, a 238.0 x 147.2 um core of 545 rows.
      - run p0 (66% at the planned outline, check failed), run r1 (50.0% of a larger
-       trial core), runs r2 and r3 (final layout)
-     - passed on run r2 (53.8% of the final layout); missed on run r3 (54.3%, listed
-       as pending)
+       trial core), runs r2, r3 and r4 (final layout)
+     - passed on run r2 (53.8% of the final layout); missed on run r3 (54.3% of the
+       541-row core); passed on run r4 (52.9% of the final layout)
 
 The review also recomputed two margins that are not faults. The backpressure slack
 is about 1,190 cycles per frame pair at the specified rate and about 410 at peak

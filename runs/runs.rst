@@ -109,3 +109,14 @@ the core. A record of each run is in the file named in the first column.
      - 236.3 x 146.1
      - 54.3%
      - 78,542 cells and 6,824 taps
+   * - r4 (r4.rst)
+     - 56644e4, ECO d3cfd87
+     - 8
+     - routed, two ECO stages, GDS, whole sign-off
+     - +15.2 / 0 (sign-off +15.2)
+     - +23.9 SS, +8.0 FF
+     - 0
+     - 0 router markers; sign-off DRC, routing and LVS pass
+     - 238.0 x 147.2
+     - 52.9%
+     - 76,524 cells and 6,851 taps

@@ -9,68 +9,76 @@ leaves east on a 32-bit AXI4-Stream, and an APB slave holds the registers. The b
 at a 1.0 GHz core clock with 22 SRAM macros, from SystemVerilog through OpenROAD-flow-scripts
 synthesis and the project's own Tcl stages.
 
-![routed layout, run r3](runs/r3/layout.png)
 
-The picture is the final layout of run r3 (cells blue, flops darker, macros grey, soft blockages pink).
+![routed layout, run r4](runs/r4/layout.png)
+
+The picture is the final layout of run r4 (cells blue, flops darker, macros grey, soft blockages pink).
 
 ## Status
 
-The sign-off command passes on the final layout of run r3 (SIGNOFF PASS), but the design is **not
-signed off**: the own floorplan check fails on that layout, at 54.3% utilization against 54%. Every
-other own check passes there. Run r3 rebuilt the design from a clean checkout to GDS with the trunk clock tree (`make cts
-THREADS=12`, `make global-route THREADS=7`, `make route THREADS=14`, then `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record`; routing scripts of commit 2fb9905, ECO stage of commit
-58a98df) and ran the whole sign-off on it in both modes at both corners. That first sign-off run
-failed only on four rows of signoff/pending that run r2 had left and under which nothing failed
-any more. With the rows removed (commit e524b55), `signoff run signoff/ipfb.toml --record` on the
-same layout gave SIGNOFF PASS (29 groups passed). A stronger bench run (commit ff6d949) then came
-in, and a third whole run with it on the same layout, from commit 11c552d, gave SIGNOFF PASS again (29 groups passed, runs/r3/signoff.txt). The own checks passed on the same
-layout (the four-state reset simulation, the Gray-bus report, skew and insertion delay per domain,
-the SLVT share, the scan flush through every chain and the power ratio), except the floorplan
-check. The RTL is
-frozen at commit d842d74 (design specification, section RTL freeze). Figures name the run
-(runs/) and the commit their scripts come from.
+Run r4 closed the block at its outline: built from commit 56644e4 with `make cts`, `make
+global-route`, `make route` and `make finish gds` in a clean checkout brought forward between
+stages, and signed off from commit a6beacc by `make signoff SIGNOFF_FLAGS=--record`, it gave SIGNOFF
+PASS (29 groups passed, the die-area goal among them), every own check passed, and signoff/pending
+is empty. Its release run (`signoff run signoff/ipfb.toml --release`) and the read-back of its
+views (`make check-views`) were cut off when the machine stopped, and its build folder was lost, so
+neither has a result. Release 1.0 is therefore being rebuilt as run r5: one `make signoff` from a
+clean checkout of commit fcc27ad, then `make views`, `make check-views` and the release run. Until
+run r5 lands, release 1.0 is not declared. The RTL is frozen at commit d842d74 (design
+specification, section RTL freeze). The run record is runs/r4.rst, and each figure below names the
+run it comes from.
 
-| Target (specification) | Measured | Run, commit | State |
+| Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 1.0 GHz, setup at SS with OCV and 30 ps uncertainty | +4.2 ps WNS at sign-off; setup passes in both modes at every corner | r3, 58a98df | met |
-| Hold at SS and FF, 10 ps uncertainty | +0.5 ps WNS at FF at sign-off, in both modes | r3, 58a98df | met, by 0.5 ps |
-| rx_clk0..3 156.25 MHz +-100 ppm, pclk 100 MHz, modes func and shift | both modes timed at SS, TT and FF; sign-off clocks passes (clock pin slew, port register windows) | r3, 58a98df | met |
-| Lane inputs 2.9 / 0.3 ns at the rx_clk pin; stream 400 / 500 ps; APB 5.5 / 5.0 ns | every budget in the SDC; sign-off sdc, constrained and exceptions pass; the scan ports carry a functional budget of 0.5 ns outside | r3, 58a98df | met |
-| Skew 80 ps per domain | core_clk 49.9 ps SS, 50.4 ps FF; rx 2.2 to 4.9 ps; pclk 3.3 ps | r3, 58a98df | met (runs/r3/clock_tree.txt) |
-| Insertion delay 350 ps per domain, gates included | core_clk 256.0 ps SS, 182.7 ps FF; rx at most 69.2 ps; pclk 66.0 ps | r3, 58a98df | met (runs/r3/clock_tree.txt) |
-| Gray buses: 600 ps launch to first synchronizer, 150 ps spread | 111.8 to 138.1 ps, spread at most 9.8 ps at SS | r3, 58a98df | met (runs/r3/gray_bus.txt) |
-| Every crossing has a listed scheme | signoff crossings and structure pass | r3, 58a98df | met |
-| Deskew absorbs 20 lane words | 20 absorbed, 21 reported | ipfb_tb +test=skew, r3 | met |
-| Lane word readable at most five core cycles after the latest write | assertions in deskew in every bench run | r3 | met |
-| Throughput: a frame pair in at most 3,240 cycles | 2,458 cycles between pairs at peak input | ipfb_tb +test=peak, r3 | met |
-| Idle standard-cell power at most 15% of full load | 0.58 mW idle against 40.2 mW at full load, 1.4% (runs/r3/power_ratio.txt) | r3, 58a98df | met |
-| SLVT at most 35% of cells | 10.51% of 78,542 cells | r3, 58a98df | met |
-| Outline 1.6:1, 54% utilization | 240.6 x 150.4 um die (1.600); **54.3%** of the final layout (18,739 um² of cells, taps and macros over the 34,517 um² core), 52.0% placed | r3, 58a98df | missed by 0.3 points on the final layout (runs/r3/floorplan_final.txt) |
-| Lanes west, stream east, APB and core_clk north | checks/floorplan.tcl finds every port on its side on the placed and the final layout | r3, 58a98df | met |
-| Signal routing on M2 to M7 | sign-off routing passes (5 of 5 items) | r3, 58a98df | met |
-| Slew, capacitance, port buffers (sign-off electrical) | sign-off electrical passes | r3, 58a98df | met |
-| Static IR drop 3% per rail with 1.5 mW per SRAM | 2.71% on VDD and 2.49% on VSS at the workload's 147.8 mW at TT, SRAMs included | r3, 58a98df | met |
-| DRC and LVS | DRC passes (80 of 400 windows, only markers of rules that stock blocks break too) and LVS passes | r3, 58a98df | met |
-| Scan shift through every chain | 13 chains flushed at 100 MHz on the final netlist | r3, 58a98df | met (runs/r3/scan_flush.txt) |
-| Planned size about 73,000 standard cells at synthesis (the first estimate was 50,000 instances) | 72,940 cells at synthesis; 78,542 standard cells and 6,824 taps in the final layout, 7.7% more | r3 | at the plan; cells per unit in runs/r3/unit_cells.txt |
+| core_clk 1.0 GHz, setup at SS with OCV and 30 ps uncertainty | +15.2 ps WNS at sign-off; setup passes in both modes at every corner | r4 | met |
+| Hold at SS and FF, 10 ps uncertainty, and 5 ps kept for flat timing at the chip | +8.0 ps WNS at FF at sign-off, in both modes | r4 | met |
+| rx_clk0..3 156.25 MHz +-100 ppm, pclk 100 MHz, modes func and shift | both modes timed at SS, TT and FF; sign-off clocks passes (clock pin slew, port register windows) | r4 | met |
+| Lane inputs 2.9 / 0.3 ns at the rx_clk pin; stream 400 / 500 ps; APB 5.5 / 5.0 ns | every budget in the SDC; sign-off sdc, constrained and exceptions pass; the scan ports carry a functional budget of 0.5 ns outside | r4 | met |
+| Skew 80 ps per domain | core_clk 60.6 ps SS, 58.5 ps FF; rx 2.3 to 4.4 ps; pclk 4.3 ps | r4 | met (runs/r4/clock_tree.txt) |
+| Insertion delay 350 ps per domain, gates included | core_clk 263.7 ps SS, 186.6 ps FF; rx at most 82.6 ps; pclk 66.7 ps | r4 | met (runs/r4/clock_tree.txt) |
+| Gray buses: 600 ps launch to first synchronizer, 150 ps spread | 110.2 to 141.4 ps, spread at most 16.3 ps at SS | r4 | met (runs/r4/gray_bus.txt) |
+| Every crossing has a listed scheme | signoff crossings and structure pass | r4 | met |
+| Deskew absorbs 20 lane words | 20 absorbed, 21 reported | ipfb_tb +test=skew, r4 | met |
+| Lane word readable at most five core cycles after the latest write | assertions in deskew in every bench run | r4 | met |
+| Throughput: a frame pair in at most 3,240 cycles | 2,458 cycles between pairs at peak input | ipfb_tb +test=peak, r4 | met |
+| Idle standard-cell power at most 15% of full load | 1.5% (0.58 mW idle against 40.1 mW at full load, standard cells, TT) | r4 | met |
+| SLVT at most 35% of cells | 10.66% of 76,524 cells | r4 | met |
+| Outline 1.6:1, 54% utilization, die at most 36,800 um² | 242.4 x 151.5 um die (1.600, 36,709 um²); 52.9% of the final layout (18,543.8 um² of cells, taps and macros over the 35,026 um² core), 51.3% placed | r4 | met (runs/r4/floorplan_final.txt) |
+| Lanes west, stream east, APB and core_clk north | checks/floorplan.tcl finds every port on its side on the placed and the final layout | r4 | met |
+| Signal routing on M2 to M7 | sign-off routing passes (5 of 5 items) | r4 | met |
+| Slew, capacitance, port buffers (sign-off electrical) | sign-off electrical passes | r4 | met |
+| Static IR drop 3% per rail with 1.5 mW per SRAM | 2.15% on VDD and 2.02% on VSS at the workload's 147.7 mW at TT, SRAMs included | r4 | met |
+| DRC and LVS | sign-off DRC passes (only markers of rules that stock blocks break too) and LVS passes | r4 | met |
+| Scan shift through every chain | 13 chains flushed at 100 MHz on the final netlist | r4 | met (runs/r4/scan_flush.txt) |
+| No control output unknown after reset | four-state runs on the RTL and on a gate netlist pass; the three listed reset faults fail it | r4 | met |
+| Planned size about 73,000 standard cells at synthesis (the first estimate was 50,000 instances) | 72,940 cells at synthesis; 76,524 standard cells and 6,851 taps in the final layout, 4.9% more | r4 | at the plan; cells per unit in runs/r3/unit_cells.txt |
 
 Closed: the specification and reference model, the whole RTL at full size and its freeze, the
 self-checking testbench (12 runs, every stream word checked against the model, coverage in CI),
-the constraints of both modes, and the flow from synthesis through scan stitching, the trunk clock
-tree, routing and the threshold-swap ECO to the final layout, GDS and a whole sign-off run that
-passes. signoff/pending lists the one own check that fails.
+the constraints of both modes, the flow from synthesis through scan stitching, buffer trees for
+high-fanout nets, the trunk clock tree, routing and two ECO stages (threshold swaps, then new cells
+with the touched nets routed again) to the final layout and GDS, the whole sign-off, the own checks,
+the hand-off views and the integration notes.
 
-The hand-off views were built from the layout of run r3 with `make views`, one session a corner and
-without the SDC's port driver (run v1). m_axis_tvalid's clock-to-output over the view's load range
-is 454 to 686 ps in the slow view and 271 to 376 ps in the fast one. `make check-views` passes on
-them, but no top has read them yet.
+Open: nothing of the specification. The final layout sits 1.1 points under the 54% of the outline,
+because the buffer trees and the earlier SRAM clocks took 2,061 hold buffers out against run r3,
+from whose areas the 545-row core was derived. A core of about 538 rows would land nearer 54% and
+was not built.
 
-Open: utilization of the final layout is 54.3% against 54%. Run r3 has 1,132 more standard cells
-than run r2 (fanout-bound buffers at placement, more hold buffers), and the outline, fixed for 54% from
-run r1, keeps no margin for them. A core a few rows larger, or fewer repair buffers, is the fix for
-the next run. Hold at FF is met by 0.5 ps, at an SRAM input
-whose timing rests on a typical-only view.
+## Hand-off views
+
+| View | Make target | Path |
+|---|---|---|
+| GDS | `make gds`, copied by `make views` | build/ipfb/final.gds, build/ipfb/views/final.gds |
+| Abstract LEF | `make views` | build/ipfb/views/ipfb.lef |
+| Liberty, SS and FF (one session a corner, no port driver) | `make views` | build/ipfb/views/ipfb_slow.lib, build/ipfb/views/ipfb_fast.lib |
+| Netlist and SPEF | `make finish`, copied by `make views` | build/ipfb/views/final.v, build/ipfb/views/final.spef |
+| SDC | `make views` | build/ipfb/views/ipfb.sdc |
+| Gray-bus report | `make check-gray-bus` | build/checks/gray_bus.txt (runs/r4/gray_bus.txt) |
+| Idle and full-load power | `make power-ratio` | runs/r4/power_ratio.txt |
+
+The LEF and Liberty views are not committed, because `make views` rebuilds them from the final
+layout. The integration notes give the figures a chip integrator works from.
 
 ## Size and CHANNELS
 
@@ -87,14 +95,14 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 | `make model-test` | checks of the reference model (transforms against numpy, tone continuity, restarts, quantization) |
 | `make cases` | regenerates the twiddle packages and the testbench vectors from the model |
 | `make function` | `signoff run signoff/ipfb.toml --only lock,design,bench,mutants` |
-| `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops and global placement into build/ipfb |
+| `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops, global placement and buffer trees for nets of more than 32 loads into build/ipfb |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make four-state` | four-state Icarus simulations of the RTL and of a generic gate netlist, in which no control output may be unknown during or after reset |
 | `make ci` | the test command: everything above, as `.ci/run` calls it |
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
 | `make unit-cells` | synthesis again with each top-level instance kept apart, and the cells per unit into build/unit_cells.txt; flops are counted in `FLAT_NETLIST` (default build/ipfb/1_synth.v) |
-| `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, fill, the final database, netlist, SPEF and GDS |
+| `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, the cell ECO (`ECO_EDITS`, hold repair to 8 ps by default) with the touched nets routed again, fill, the final database, netlist, SPEF and GDS |
 | `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC |
 | `make check-views` | reads the views back against the final layout and the SDC (Own checks, section Hand-off views) |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks (`make own-checks`) |
@@ -136,21 +144,25 @@ cache folder.
   not the kit netlist that is placed. The synthesis netlist of run r3 passes the bench as well, but
   the listed faults were not tried on a kit netlist. Only the control outputs are judged, so a
   missing reset is seen only where it reaches one of them.
-- Hold at FF is met by 0.5 ps and setup at SS by 4.2 ps. The ECO stage only swaps threshold
-  flavours, so it cannot add delay where a path's cells are already the slowest flavour. Repair
-  that moves or adds cells needs the routed nets to be routed again, which sent the detailed router
-  over every net when it was tried (runs/r2.rst).
-- The fanout bound of 32 splits high-fanout nets at placement into chains of buffers, which left
-  the placed design 484 ps short at SS with ideal clocks on run r3. The tree stage's setup repair
-  recovered it, but the bound does not build balanced buffer trees.
-- The tree stage levels the ungated core_clk branch with placement parasitics, which put it 25 ps
-  ahead of the gated registers once routed. The ECO stage levels it again by threshold flavour on
-  the extracted layout (core_clk skew 62.2 ps before, 49.9 ps after, run r3).
-- The finish stage's setup figure on run r3 (+1.1 ps at SS) is 3.1 ps below the ECO stage's and
-  sign-off's on the same wires; the cause was not looked into.
+- The cell ECO stage (5_3_eco) routes only the nets it frees, but the detailed router still passes
+  over the whole block: two hold buffers took 27.5 minutes and 29.4 GB on run r4. It has been
+  proven on hold buffers only, not on a functional change.
+- 3,216 of the 4,851 hold buffers of run r4 sit ahead of scan inputs, because the chains are
+  stitched by location before the clock tree is built. Stitching them again by leaf buffer after
+  the tree would save most of them.
+- The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
+  it again by threshold flavour on the extracted layout (core_clk skew 69.4 ps before, 60.6 ps
+  after, run r4).
+- The register clock slew at TT reaches 52.8 ps on run r4 (34.8 ps on run r3) against sign-off's
+  60 ps. The cause was not looked into. The SRAM clock buffers, which now hang on nets higher in
+  the tree, are one candidate.
 - The Liberty views leave each output driver's delay into the block's own port net out of the
   clock-to-output, so they are early by up to 86.7 ps at SS (scan_out[10], 32.6 fF of port net),
-  12.3 ps on the stream and 8.3 ps on APB (run v1).
+  12.3 ps on the stream and 8.3 ps on APB (run v1, on run r3's layout).
+- The hand-off SDC is written in the flow's mode, with the test pins free. There the lane inputs'
+  extra minimum from the mean register arrival merges with their budget at the rx_clk pin, so the
+  SDC states the lane maximum of 2,900 ps from a register pin and a minimum of 0 in place of
+  300 ps. The sign-off modes are not affected.
 - Two make targets of the flow started at once in one checkout can race on a stage's input-hash
   file and restart synthesis, although no input changed. Run the own checks one make at a time, or
   with `-o` on the final files.
