@@ -10,10 +10,12 @@ with eight coarse channels (``CHANNELS`` = 8), which stitch a band of 100 MHz.
 Behaviour at the ports is given in the *Opunake-IPFB interface specification*, and
 sizes, clocking and floorplan in the *Opunake-IPFB design specification*.
 
-The figures in these notes come from the final layout of run r3, its hand-off views
-and its sign-off run, and each table names that run. They will be replaced by those
-of the release run. ``make handoff-figures`` reads the outline, pins and Liberty
-figures from a set of views, and runs/r3/handoff_figures.txt holds them for run r3.
+The figures in these notes come from the final layout of run r4, its hand-off views
+and its sign-off run, and each table names the run it comes from. A few figures
+were not recorded for run r4, so they are given from run r3 and marked so. Release
+run r5 rebuilds the same flow from a clean checkout, and its figures will be
+compared with these. ``make handoff-figures`` reads the outline, pins and Liberty
+figures from a set of views, and runs/r4/handoff_figures.txt holds them for run r4.
 
 
 Clocks
@@ -56,69 +58,77 @@ Insertion delay
 Each domain has its own tree inside the block, held to 80 ps of skew and 350 ps of
 insertion delay. The table gives, for the rising edge at the register clock pins,
 the earliest and latest arrival after the clock pin with the 5% late derate
-(runs/r3/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
-the early and late latency of each register and averaged over the domain (sign-off
-report of run r3). The mean can therefore lie below the earliest late arrival.
+(runs/r4/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
+the early and late latency of each register and averaged over the domain. The mean
+can therefore lie below the earliest late arrival. Run r4's means were not recorded,
+so the mean columns are those of the sign-off report of run r3, which belong to run
+r3's layout and cannot be compared row by row with the run r4 arrivals.
 
-.. list-table:: Register clock arrival after the clock pin, run r3 (ps)
+.. list-table:: Register clock arrival after the clock pin, run r4, means run r3 (ps)
    :header-rows: 1
 
    * - Clock
      - SS earliest
      - SS latest
-     - SS mean
+     - SS mean (run r3)
      - FF earliest
      - FF latest
-     - FF mean
+     - FF mean (run r3)
    * - core_clk
-     - 206.1
-     - 256.0
+     - 203.1
+     - 263.7
      - 217.2
-     - 132.4
-     - 182.7
+     - 128.2
+     - 186.6
      - 153.3
    * - rx_clk0
-     - 64.3
-     - 69.2
+     - 73.8
+     - 78.2
      - 61.6
-     - 39.1
-     - 43.2
+     - 43.0
+     - 47.2
      - 38.4
    * - rx_clk1
-     - 66.2
-     - 68.9
+     - 76.5
+     - 79.0
      - 61.7
-     - 40.6
-     - 42.8
+     - 45.5
+     - 47.7
      - 38.4
    * - rx_clk2
-     - 65.3
-     - 67.8
+     - 80.2
+     - 82.6
      - 60.9
-     - 39.5
-     - 41.8
+     - 46.5
+     - 48.8
      - 37.6
    * - rx_clk3
-     - 60.2
-     - 63.0
+     - 76.1
+     - 79.4
      - 56.0
-     - 36.5
-     - 39.0
+     - 43.5
+     - 46.5
      - 34.6
    * - pclk
-     - 62.7
-     - 66.0
+     - 62.4
+     - 66.7
      - 58.5
-     - 39.0
-     - 41.9
+     - 38.5
+     - 42.7
      - 37.1
 
-The SRAM clock pins are not balanced with the registers. On core_clk they arrive
-270.7 to 291.5 ps after the pin at SS and 185.7 to 202.2 ps at FF, and the write
-clocks of the lane buffers 104.0 to 107.6 ps after rx_clk<n> at SS and 62.6 to 64.8
-ps at FF. The Liberty views give the clock tree paths below.
+The SRAM clock pins are outside the skew target, but each SRAM clock buffer is fed
+two tree levels above the leaf net of its nearest flop, so the SRAMs are clocked
+close to the registers. On core_clk they arrive 219.3 to 242.1 ps after the pin at SS
+and 149.7 to 169.1 ps at FF, that is from 19.9 ps before to 2.9 ps after the register
+mean of runs/r4/clock_tree.txt at SS and from 18.4 ps before to 1.0 ps after it at
+FF. On run r3 the buffers hung on the leaf nets, and the SRAMs were clocked 33.4 to
+54.2 ps after that mean at SS. The write clocks of the lane buffers arrive 76.1 to
+82.7 ps after rx_clk<n> at SS and 40.2 to 43.5 ps at FF, from 1.2 ps before to 3.8 ps
+after the mean of their domain at SS and 1.9 to 6.4 ps before it at FF. The Liberty
+views give the clock tree paths below.
 
-.. list-table:: Clock tree paths of the Liberty views, run r3 (ps, rising edge)
+.. list-table:: Clock tree paths of the Liberty views, run r4 (ps, rising edge)
    :header-rows: 1
 
    * - Clock
@@ -127,41 +137,41 @@ ps at FF. The Liberty views give the clock tree paths below.
      - FF minimum
      - FF maximum
    * - core_clk
-     - 185.5
-     - 277.6
-     - 120.2
-     - 192.6
+     - 167.1
+     - 231.1
+     - 109.1
+     - 169.2
    * - rx_clk0
-     - 56.3
-     - 65.9
-     - 34.8
-     - 41.1
+     - 37.4
+     - 43.8
+     - 26.4
+     - 31.8
    * - rx_clk1
-     - 57.9
-     - 65.6
-     - 36.2
-     - 40.7
+     - 39.7
+     - 44.8
+     - 28.9
+     - 32.9
    * - rx_clk2
-     - 57.3
-     - 64.5
-     - 35.3
-     - 39.8
+     - 40.0
+     - 44.8
+     - 28.9
+     - 32.7
    * - rx_clk3
-     - 52.5
-     - 60.0
-     - 32.5
-     - 37.2
+     - 36.7
+     - 42.0
+     - 26.2
+     - 30.3
    * - pclk
-     - 54.0
-     - 62.9
-     - 34.3
-     - 39.9
+     - 39.8
+     - 46.7
+     - 27.3
+     - 32.9
 
 The stream and APB budgets below count from the mean register arrival. They hold as
 stated when the chip's tree brings the edge to the registers outside the block at
 the block's mean register arrival, that is, to the block's clock pin earlier by the
-mean insertion delay (for core_clk 217 ps at SS and 153 ps at FF). A chip timed with
-the Liberty views accounts for any other balance itself.
+mean insertion delay (for core_clk 217 ps at SS and 153 ps at FF on run r3). A chip
+timed with the Liberty views accounts for any other balance itself.
 
 
 Port timing
@@ -205,18 +215,18 @@ The lane budgets count from the pin, because the lane PHY launches its word from
 rx_clk<n> itself. Every other budget counts from the mean register arrival of its
 clock, which sign-off places at a register clock pin near the mean of the domain, so
 the block's insertion delay is not part of the block's share. Seen from the core_clk
-pin, a stream output must be valid 217 + 570 = 787 ps after the edge at SS. Where no
-minimum delay is given it is zero. In shift mode every port is held to at most 4 ns
-of input and output delay, counted from the mean arrival. Every input is driven by
-BUFx2_ASAP7_75t_R and every output is loaded with 4 fF. The raw resets are bounded
-to 1,000 ps from the pin to their synchronizer with no hold check, and test_mode and
-scan_en are constant in each mode.
+pin with run r3's mean arrival, a stream output must be valid 217 + 570 = 787 ps
+after the edge at SS. Where no minimum delay is given it is zero. In shift mode every
+port is held to at most 4 ns of input and output delay, counted from the mean
+arrival. Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with
+4 fF. The raw resets are bounded to 1,000 ps from the pin to their synchronizer with
+no hold check, and test_mode and scan_en are constant in each mode.
 
 The Liberty views time each port from its clock pin. The table gives their arcs with
 the outputs at 4 fF. The views drive the inputs ideally, so the chip's own driver
 adds its delay.
 
-.. list-table:: Liberty arcs from the clock pin, run r3 (ps)
+.. list-table:: Liberty arcs from the clock pin, run r4 (ps)
    :header-rows: 1
 
    * - Ports
@@ -225,41 +235,43 @@ adds its delay.
      - FF
    * - lane<n> inputs
      - setup to rx_clk<n>
-     - 39 to 98
-     - 12 to 40
+     - 51 to 106
+     - 16 to 42
    * - lane<n> inputs
      - hold to rx_clk<n>
-     - -39 to -7
-     - -9 to 8
+     - -54 to -14
+     - -13 to 4
    * - stream outputs
      - core_clk to output
-     - 347 to 493
-     - 222 to 284
+     - 334 to 464
+     - 216 to 274
    * - m_axis_tready
      - setup to core_clk
-     - 192
-     - 70
+     - 173
+     - 56
    * - m_axis_tready
      - hold to core_clk
-     - 78
-     - 86
+     - 82
+     - 84
    * - APB inputs
      - setup to pclk
-     - 45 to 422
-     - 13 to 204
+     - 52 to 407
+     - 16 to 198
    * - APB inputs
      - hold to pclk
-     - -38 to -12
-     - -8 to 6
+     - -47 to -23
+     - -11 to 2
    * - APB outputs
      - pclk to output
-     - 157 to 192
-     - 89 to 105
+     - 161 to 188
+     - 89 to 103
 
-m_axis_tvalid is the slowest stream output, at 493 ps at SS with 4 fF, and its table
-runs from 473 ps at 1.44 fF to 705 ps at 92 fF. Against the 787 ps that the budget
-allows from the pin that leaves about 290 ps, and sign-off finds 288.7 ps on that
-path with the port driver and its own extraction. The reset pins carry a setup arc
+On run r3 m_axis_tvalid was the slowest stream output, at 493 ps at SS with 4 fF,
+and its table ran from 473 ps at 1.44 fF to 705 ps at 92 fF. Against the 787 ps that
+the budget allows from the pin that left about 290 ps, and sign-off found 288.7 ps on
+that path with the port driver and its own extraction. The run r4 views give at most
+464 ps for a stream output at SS with 4 fF, and the slowest pin, its load table and
+sign-off's slack on it were not recorded for run r4. The reset pins carry a setup arc
 to their clock only because the constraints tie each raw reset to its clock. They
 need no timing against it.
 
@@ -291,8 +303,11 @@ need no timing against it.
      - 942.2
      - not checked
 
-m_axis_tready leaves only 10.2 ps at SS, so the sink has no time to give beyond its
-500 ps. Hold is worst at FF on every interface.
+The slack per interface was not recorded for run r4, so the table gives run r3's.
+Run r4's worst slack over all paths is +15.2 ps of setup at SS and +8.0 ps of hold at
+FF (runs/signoff.csv), so no interface of run r4 has less. On run r3 m_axis_tready
+left only 10.2 ps at SS, so the sink has no time to give beyond its 500 ps. Hold was
+worst at FF on every interface.
 
 
 Resets
@@ -350,13 +365,15 @@ specification, sections Register map and Register access.
 Outline and pins
 ================
 
-The abstract is a block of 240.624 x 150.390 um (1.6:1, 36,187 um\ :sup:`2`) with its
-origin at the south-west corner of the die. The core is 236.304 x 146.070 um, 2.16 um
-inside the die on every side. The west and east pins are on M4 and the north and
-south pins on M5. Each pin is a shape 0.024 um wide and 0.084 um deep on the die edge,
-and the positions below are measured along the edge from the south-west corner.
+The abstract of run r4 is a block of 242.352 x 151.470 um (1.6:1,
+36,709 um\ :sup:`2`) with its origin at the south-west corner of the die. The core
+is 238.032 x 147.150 um (545 rows), 2.16 um inside the die on every side. The west
+and east pins are on M4 and the north and south pins on M5. Each pin is a shape
+0.024 um wide on the die edge, and the positions below are measured along the edge
+from the south-west corner. The pins of run r3's abstract were 0.084 um deep, and the
+depth was not recorded for run r4.
 
-.. list-table:: Pin spans, run r3
+.. list-table:: Pin spans, run r4
    :header-rows: 1
    :widths: 10 56 34
 
@@ -365,40 +382,40 @@ and the positions below are measured along the edge from the south-west corner.
      - Span (um)
    * - West
      - lane0_data, lane0_ctrl, lane0_marker, rx_clk0, rx_rst_n0
-     - y = 11.856 to 19.560
+     - y = 12.240 to 19.944
    * - West
      - lane 1 with rx_clk1 and rx_rst_n1
-     - y = 48.336 to 56.040
+     - y = 49.104 to 56.808
    * - West
      - lane 2 with rx_clk2 and rx_rst_n2
-     - y = 77.136 to 84.840
+     - y = 77.904 to 85.608
    * - West
      - lane 3 with rx_clk3 and rx_rst_n3
-     - y = 113.616 to 121.320
+     - y = 114.384 to 122.088
    * - East
      - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser
-     - y = 74.448 to 87.912
+     - y = 75.216 to 88.680
    * - East
      - m_axis_tready
-     - y = 88.272
+     - y = 89.040
    * - North
      - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
-     - x = 87.120 to 104.808
+     - x = 87.888 to 105.576
    * - North
      - pclk, presetn
-     - x = 105.168 to 105.576
+     - x = 105.936 to 106.344
    * - North
      - apb_prdata, apb_pready, apb_pslverr, apb_irq
-     - x = 105.936 to 119.016
+     - x = 106.704 to 119.784
    * - North
      - core_clk, core_rst_n
-     - x = 120.144 to 120.552
+     - x = 120.912 to 121.320
    * - South
      - test_mode, scan_en
-     - x = 107.472 to 107.880
+     - x = 108.240 to 108.648
    * - South
      - scan_in, scan_out
-     - x = 108.240 to 117.864
+     - x = 109.008 to 118.632
 
 The abstract obstructs M1 to M7 over the whole outline. The chip can therefore route
 over the block only on M8 and M9, and it reaches the pins at the die edge.
@@ -408,9 +425,9 @@ Supply and IR drop
 ==================
 
 The block has one supply pair, VDD and VSS. Its supply pins are M7 straps that run
-south to north over the core, from y = 2.151 to 148.239 um.
+south to north over the core, from y = 2.151 to 149.319 um.
 
-.. list-table:: Supply pins, run r3
+.. list-table:: Supply pins, run r4
    :header-rows: 1
 
    * - Net
@@ -435,9 +452,9 @@ south to north over the core, from y = 2.151 to 148.239 um.
 The static drop inside the block is held to 3% of the supply on each rail. It is
 measured with each rail fed over all of its M7 pin shapes, so the chip grid must
 connect to every strap from M8. The power is that of the sustained workload with
-1.5 mW added for each of the 22 SRAMs. Run r3 gives 2.71% on VDD and 2.49% on VSS at 147.8 mW at TT. That
-is the block's own share. Drops in the chip grid above add to it, so the chip grid
-must be budgeted separately.
+1.5 mW added for each of the 22 SRAMs. Run r4 gives 2.15% on VDD and 2.02% on VSS
+at 147.7 mW at TT. That is the block's own share. Drops in the chip grid above add to
+it, so the chip grid must be budgeted separately.
 
 
 Power
@@ -448,7 +465,7 @@ the activity of a testbench run simulated without cell delays, so glitch power i
 left out. Idle is the state of the specification: the lanes are up and send idle
 characters, and no frame arrives. The root gate is then closed.
 
-.. list-table:: Power, run r3 (mW)
+.. list-table:: Power, run r4 (mW)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -456,7 +473,7 @@ characters, and no frame arrives. The root gate is then closed.
      - Full load
      - Idle
    * - Testbench run and window
-     - workload, the whole run from reset (57,306 ns)
+     - workload, the whole run from reset (57,306 ns on run r3)
      - sleep, 4,186 to 4,886 ns (700 ns)
    * - Clocks
      - all six at their rates
@@ -465,30 +482,31 @@ characters, and no frame arrives. The root gate is then closed.
      - noise at the specified rate, frames sent on the stream
      - idle characters on all four lanes, no data word
    * - Clock network
-     - 10.40
+     - 10.62
      - 0.25
    * - Sequential cells
-     - 14.76
-     - 0.13
+     - 14.77
+     - 0.14
    * - Combinational cells
-     - 15.06
-     - 0.20
+     - 14.69
+     - 0.19
    * - Standard cells
-     - 40.22
+     - 40.08
      - 0.58
    * - SRAMs
      - 107.58
      - 37.52
    * - Total
-     - 147.80
+     - 147.66
      - 38.10
 
-The specification holds standard-cell idle power to 15% of full load, and it is
-1.4%. The SRAM figures include the 1.5 mW per SRAM (33 mW in all) that the sign-off
-configuration adds to what their typical-only views state, so they are estimates.
-The idle window lies in the sleep run after a reset and before any traffic, so the
-lanes there have not yet locked. In idle after traffic they stay locked, and the
-gate closes only after the silence threshold.
+The length of the workload run was not recorded for run r4, so the table gives run
+r3's. The specification holds standard-cell idle power to 15% of full load, and it
+is 1.5% (runs/r4/power_ratio.txt). The SRAM figures include the 1.5 mW per SRAM
+(33 mW in all) that the sign-off configuration adds to what their typical-only views
+state, so they are estimates. The idle window lies in the sleep run after a reset and
+before any traffic, so the lanes there have not yet locked. In idle after traffic
+they stay locked, and the gate closes only after the silence threshold.
 
 
 Crossings
@@ -541,9 +559,11 @@ to 1,000 ps, with clock latency ignored and no hold check.
      - reset synchronizer
      - 6
 
-Sign-off finds 165 crossings, none of them without a listed scheme. It does not see
-the lane buffer read data, which crosses inside the register file macro and is
-qualified by the synchronized write pointer.
+On run r3 sign-off found 165 crossings, none of them without a listed scheme. Its
+crossings check passed on run r4 as well, but run r4's counts were not recorded, so
+the table gives run r3's. Sign-off does not see the lane buffer read data, which
+crosses inside the register file macro and is qualified by the synchronized write
+pointer.
 
 
 Gray buses
@@ -556,7 +576,7 @@ bit and 150 ps of spread between the bits of a bus. The top bit of each write
 pointer is launched from write_pointer[5], because the top Gray bit equals the top
 bit of the binary count.
 
-.. list-table:: Gray buses, launch flop to first synchronizer flop, run r3 (ps)
+.. list-table:: Gray buses, launch flop to first synchronizer flop, run r4 (ps)
    :header-rows: 1
 
    * - Bus
@@ -570,153 +590,153 @@ bit of the binary count.
      - Spread
    * - read pointer to lane 0
      - SS
-     - 117.7
-     - 113.4
-     - 114.0
-     - 113.8
-     - 111.9
-     - 119.5
-     - 7.6
+     - 112.4
+     - 113.0
+     - 116.4
+     - 120.7
+     - 114.3
+     - 118.9
+     - 8.3
    * - read pointer to lane 0
      - FF
-     - 59.4
-     - 57.5
-     - 58.1
-     - 57.8
-     - 57.0
-     - 60.1
-     - 3.1
-   * - read pointer to lane 1
-     - SS
-     - 115.7
-     - 115.4
-     - 121.5
-     - 117.9
-     - 114.7
-     - 115.9
-     - 6.8
-   * - read pointer to lane 1
-     - FF
-     - 58.9
-     - 58.5
-     - 61.3
-     - 59.7
-     - 58.5
-     - 58.6
-     - 2.8
-   * - read pointer to lane 2
-     - SS
-     - 112.2
-     - 115.8
-     - 115.8
-     - 114.0
-     - 111.8
-     - 112.3
-     - 4.0
-   * - read pointer to lane 2
-     - FF
-     - 57.1
-     - 58.8
-     - 58.8
-     - 58.0
-     - 57.1
      - 57.3
-     - 1.8
-   * - read pointer to lane 3
-     - SS
-     - 119.7
-     - 121.3
-     - 117.1
-     - 116.0
-     - 113.0
-     - 117.1
-     - 8.4
-   * - read pointer to lane 3
-     - FF
-     - 60.9
-     - 61.8
-     - 59.6
-     - 59.4
      - 57.8
+     - 59.3
+     - 60.9
+     - 58.0
+     - 59.9
+     - 3.6
+   * - read pointer to lane 1
+     - SS
+     - 113.9
+     - 120.6
+     - 110.2
+     - 120.2
+     - 112.0
+     - 113.1
+     - 10.4
+   * - read pointer to lane 1
+     - FF
+     - 58.0
+     - 61.0
+     - 56.3
+     - 60.9
+     - 57.0
+     - 57.6
+     - 4.7
+   * - read pointer to lane 2
+     - SS
+     - 113.9
+     - 113.9
+     - 119.5
+     - 113.1
+     - 114.9
+     - 117.6
+     - 6.3
+   * - read pointer to lane 2
+     - FF
+     - 58.4
+     - 58.3
+     - 60.7
+     - 58.0
+     - 58.6
      - 59.8
-     - 4.0
-   * - write pointer from lane 0
+     - 2.7
+   * - read pointer to lane 3
      - SS
-     - 131.6
-     - 127.4
-     - 125.4
-     - 129.2
-     - 126.8
-     - 129.9
-     - 6.2
-   * - write pointer from lane 0
+     - 113.6
+     - 118.8
+     - 119.7
+     - 116.4
+     - 114.2
+     - 114.4
+     - 6.1
+   * - read pointer to lane 3
      - FF
-     - 66.0
-     - 64.4
-     - 63.4
-     - 65.0
-     - 64.0
-     - 66.1
-     - 2.8
-   * - write pointer from lane 1
+     - 58.4
+     - 60.8
+     - 61.0
+     - 60.0
+     - 59.0
+     - 59.0
+     - 2.6
+   * - write pointer from lane 0
      - SS
+     - 136.0
+     - 125.9
+     - 128.1
+     - 130.5
      - 129.6
-     - 129.5
-     - 130.0
-     - 134.8
-     - 135.6
-     - 138.1
-     - 8.6
+     - 134.7
+     - 10.1
+   * - write pointer from lane 0
+     - FF
+     - 68.3
+     - 63.5
+     - 63.9
+     - 65.6
+     - 65.4
+     - 68.0
+     - 4.8
+   * - write pointer from lane 1
+     - SS
+     - 126.1
+     - 125.1
+     - 129.8
+     - 137.6
+     - 139.1
+     - 141.4
+     - 16.3
    * - write pointer from lane 1
      - FF
-     - 64.7
-     - 64.9
-     - 64.7
-     - 66.8
-     - 67.9
-     - 69.9
-     - 5.2
-   * - write pointer from lane 2
-     - SS
-     - 132.9
-     - 133.2
-     - 133.2
-     - 130.6
-     - 127.4
-     - 137.2
-     - 9.8
-   * - write pointer from lane 2
-     - FF
-     - 66.2
-     - 66.7
-     - 66.5
-     - 65.4
-     - 64.1
-     - 69.2
-     - 5.1
-   * - write pointer from lane 3
-     - SS
-     - 128.0
-     - 128.6
-     - 126.5
-     - 131.8
-     - 132.5
-     - 127.3
-     - 6.0
-   * - write pointer from lane 3
-     - FF
-     - 63.7
-     - 64.4
      - 63.5
-     - 65.1
+     - 63.0
+     - 65.0
+     - 67.9
+     - 68.8
+     - 71.3
+     - 8.4
+   * - write pointer from lane 2
+     - SS
+     - 132.2
+     - 134.1
+     - 130.7
+     - 133.4
+     - 131.4
+     - 129.7
+     - 4.4
+   * - write pointer from lane 2
+     - FF
+     - 65.6
+     - 66.7
+     - 65.0
+     - 66.0
+     - 65.3
+     - 66.0
+     - 1.7
+   * - write pointer from lane 3
+     - SS
+     - 132.2
+     - 133.1
+     - 126.6
+     - 131.1
+     - 132.4
+     - 126.4
+     - 6.7
+   * - write pointer from lane 3
+     - FF
      - 65.9
-     - 64.4
-     - 2.5
+     - 66.2
+     - 63.2
+     - 65.4
+     - 65.9
+     - 64.1
+     - 3.0
 
-Every bit lies between 111.8 and 138.1 ps at SS and between 57.0 and 69.9 ps at FF,
-and the largest spread is 9.8 ps, so every bus is well inside 600 ps and 150 ps. The
-figures come from ``make check-gray-bus`` on the final layout with the extracted
-parasitics (runs/r3/gray_bus.txt).
+Every bit lies between 110.2 and 141.4 ps at SS and between 56.3 and 71.3 ps at FF,
+and the largest spread is 16.3 ps, so every bus is well inside 600 ps and 150 ps. The
+figures come from ``make check-gray-bus`` on the final layout of run r4 with the
+extracted parasitics (runs/r4/gray_bus.txt).
 
 
 Scan
@@ -726,7 +746,7 @@ Every register is a scan flop, 9,150 in all, in thirteen chains. Chain n runs fr
 scan_in[n] to scan_out[n], and each chain has one clock, so no lockup latch is
 needed.
 
-.. list-table:: Scan chains, run r3
+.. list-table:: Scan chains, run r4
    :header-rows: 1
 
    * - Chains
@@ -760,9 +780,9 @@ needed.
 
 Every scan flop inverts, so a pattern leaves a chain delayed by its length and
 inverted when the length is odd. Each chain was shifted with a pseudo-random pattern
-at 100 MHz on the final netlist of run r3, with every reset released, one clock pin
+at 100 MHz on the final netlist of run r4, with every reset released, one clock pin
 at a time while the other chains stood still, and every bit arrived
-(runs/r3/scan_flush.txt).
+(runs/r4/scan_flush.txt).
 
 
 Known limits
@@ -770,11 +790,21 @@ Known limits
 
 - The SRAM macros have a typical timing view only, so their timing carries a 10%
   derate. Every figure that rests on them is an estimate: the SRAM paths of the
-  Liberty views, the hold margin of 0.5 ps at FF at a corner-turn SRAM input, the
-  SRAM power and the static drop.
-- m_axis_tready keeps 10.2 ps of setup margin at SS.
-- The block is not signed off while its floorplan check fails, at 54.3% utilization
-  of the final layout against 54%.
+  Liberty views, the hold margin at SRAM inputs, the SRAM power and the static drop.
+  On run r3 the worst hold slack, 0.5 ps at FF, was at a corner-turn SRAM input. Run
+  r4's worst hold slack is 8.0 ps at FF, and its endpoint was not recorded.
+- m_axis_tready kept 10.2 ps of setup margin at SS on run r3. Run r4's figure was not
+  recorded.
+- The final layout of run r4 fills 52.9% of its core against the 54% that the outline
+  was sized for (runs/r4/floorplan_final.txt). A core of about 538 rows would come
+  nearer and was not built.
+- At SS the maximum clock tree paths of the run r4 Liberty views end 20.0 ps (pclk)
+  to 37.8 ps (rx_clk2) before the latest register arrivals of
+  runs/r4/clock_tree.txt. The clock tree check times every input through the
+  BUFx2_ASAP7_75t_R driver of the SDC, as sign-off does, and the views are written
+  without it, so the gap is that driver's delay into the clock port net. The views of
+  run r3 still carried the driver, and there the gap was 3.0 to 3.3 ps. The chip's
+  own clock driver takes the place of the SDC's.
 - Only scan shift has been simulated. No capture pattern has been run.
 - Power activity comes from simulations without cell delays, so glitch power is left
   out.
@@ -784,8 +814,10 @@ Known limits
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views into build/ipfb/views. Those of run r3 were
-built from its final layout, one session a corner.
+``make views`` writes the hand-off views into build/ipfb/views. Those of run r4 were
+built from its final layout, one session a corner. Their read-back against the layout
+(``make check-views``) was cut off with no result, and the run's build folder was
+lost, so release run r5 writes and checks the views again.
 
 .. list-table::
    :header-rows: 1

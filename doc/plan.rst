@@ -899,7 +899,7 @@ at least eight tracks apart. Positions are from the west or south core edge.
      - Count
    * - West
      - lane<n>_data, lane<n>_ctrl, lane<n>_marker, rx_clk<n>, rx_rst_n<n>, within
-       16.7 um starting 1 um above the south end of each lane band
+       17.0 um starting 1 um above the south end of each lane band
      - 84 (21 per lane)
    * - North
      - core_clk and core_rst_n within 1 um of the centre, APB with pclk and presetn

@@ -181,7 +181,7 @@ release run was made again from a clean checkout (run r5).
      - 50.4 / 182.7 ps
      - 58.5 / 186.6 ps
    * - rx_clk0..3 skew / insertion, SS
-     - 2.2 to 4.9 / at most 69.2 ps
+     - 2.4 to 4.9 / at most 69.2 ps
      - 2.4 to 4.4 / at most 82.6 ps
    * - pclk skew / insertion, SS
      - 3.3 / 66.0 ps

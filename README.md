@@ -34,7 +34,7 @@ run it comes from.
 | Hold at SS and FF, 10 ps uncertainty, and 5 ps kept for flat timing at the chip | +8.0 ps WNS at FF at sign-off, in both modes | r4 | met |
 | rx_clk0..3 156.25 MHz +-100 ppm, pclk 100 MHz, modes func and shift | both modes timed at SS, TT and FF; sign-off clocks passes (clock pin slew, port register windows) | r4 | met |
 | Lane inputs 2.9 / 0.3 ns at the rx_clk pin; stream 400 / 500 ps; APB 5.5 / 5.0 ns | every budget in the SDC; sign-off sdc, constrained and exceptions pass; the scan ports carry a functional budget of 0.5 ns outside | r4 | met |
-| Skew 80 ps per domain | core_clk 60.6 ps SS, 58.5 ps FF; rx 2.3 to 4.4 ps; pclk 4.3 ps | r4 | met (runs/r4/clock_tree.txt) |
+| Skew 80 ps per domain | core_clk 60.6 ps SS, 58.5 ps FF; rx 2.4 to 4.4 ps SS, 2.3 to 4.1 ps FF; pclk 4.3 ps SS | r4 | met (runs/r4/clock_tree.txt) |
 | Insertion delay 350 ps per domain, gates included | core_clk 263.7 ps SS, 186.6 ps FF; rx at most 82.6 ps; pclk 66.7 ps | r4 | met (runs/r4/clock_tree.txt) |
 | Gray buses: 600 ps launch to first synchronizer, 150 ps spread | 110.2 to 141.4 ps, spread at most 16.3 ps at SS | r4 | met (runs/r4/gray_bus.txt) |
 | Every crossing has a listed scheme | signoff crossings and structure pass | r4 | met |
