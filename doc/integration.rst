@@ -10,12 +10,13 @@ with eight coarse channels (``CHANNELS`` = 8), which stitch a band of 100 MHz.
 Behaviour at the ports is given in the *Opunake-IPFB interface specification*, and
 sizes, clocking and floorplan in the *Opunake-IPFB design specification*.
 
-The figures in these notes come from the final layout of run r4, its hand-off views
-and its sign-off run, and each table names the run it comes from. A few figures
-were not recorded for run r4, so they are given from run r3 and marked so. Release
-run r5 rebuilds the same flow from a clean checkout, and its figures will be
-compared with these. ``make handoff-figures`` reads the outline, pins and Liberty
-figures from a set of views, and runs/r4/handoff_figures.txt holds them for run r4.
+These notes describe release 1.0, built by run r5. Run r5 built commit fcc27ad from
+a clean checkout, and the figures come from its final layout, its hand-off views, its
+sign-off run and its own checks. The sign-off run passed (runs/r5/signoff.txt). Each
+table names the run it comes from. The placement, clock tree, routing and ECO
+reports of run r5 and its hand-off figures are the same as those of run r4.
+``make handoff-figures`` reads the outline, pins and Liberty figures from a set of
+views, and runs/r5/handoff_figures.txt holds them for run r5.
 
 
 Clocks
@@ -58,77 +59,75 @@ Insertion delay
 Each domain has its own tree inside the block, held to 80 ps of skew and 350 ps of
 insertion delay. The table gives, for the rising edge at the register clock pins,
 the earliest and latest arrival after the clock pin with the 5% late derate
-(runs/r4/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
+(runs/r5/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
 the early and late latency of each register and averaged over the domain. The mean
-can therefore lie below the earliest late arrival. Run r4's means were not recorded,
-so the mean columns are those of the sign-off report of run r3, which belong to run
-r3's layout and cannot be compared row by row with the run r4 arrivals.
+can therefore lie below the earliest late arrival.
 
-.. list-table:: Register clock arrival after the clock pin, run r4, means run r3 (ps)
+.. list-table:: Register clock arrival after the clock pin, run r5 (ps)
    :header-rows: 1
 
    * - Clock
      - SS earliest
      - SS latest
-     - SS mean (run r3)
+     - SS mean
      - FF earliest
      - FF latest
-     - FF mean (run r3)
+     - FF mean
    * - core_clk
      - 203.1
      - 263.7
-     - 217.2
+     - 218.9
      - 128.2
      - 186.6
-     - 153.3
+     - 154.6
    * - rx_clk0
      - 73.8
      - 78.2
-     - 61.6
+     - 69.9
      - 43.0
      - 47.2
-     - 38.4
+     - 42.1
    * - rx_clk1
      - 76.5
      - 79.0
-     - 61.7
+     - 71.2
      - 45.5
      - 47.7
-     - 38.4
+     - 43.2
    * - rx_clk2
      - 80.2
      - 82.6
-     - 60.9
+     - 74.6
      - 46.5
      - 48.8
-     - 37.6
+     - 44.0
    * - rx_clk3
      - 76.1
      - 79.4
-     - 56.0
+     - 71.3
      - 43.5
      - 46.5
-     - 34.6
+     - 41.5
    * - pclk
      - 62.4
      - 66.7
-     - 58.5
+     - 58.6
      - 38.5
      - 42.7
-     - 37.1
+     - 37.4
 
 The SRAM clock pins are outside the skew target, but each SRAM clock buffer is fed
 two tree levels above the leaf net of its nearest flop, so the SRAMs are clocked
 close to the registers. On core_clk they arrive 219.3 to 242.1 ps after the pin at SS
 and 149.7 to 169.1 ps at FF, that is from 19.9 ps before to 2.9 ps after the register
-mean of runs/r4/clock_tree.txt at SS and from 18.4 ps before to 1.0 ps after it at
+mean of runs/r5/clock_tree.txt at SS and from 18.4 ps before to 1.0 ps after it at
 FF. On run r3 the buffers hung on the leaf nets, and the SRAMs were clocked 33.4 to
 54.2 ps after that mean at SS. The write clocks of the lane buffers arrive 76.1 to
 82.7 ps after rx_clk<n> at SS and 40.2 to 43.5 ps at FF, from 1.2 ps before to 3.8 ps
 after the mean of their domain at SS and 1.9 to 6.4 ps before it at FF. The Liberty
 views give the clock tree paths below.
 
-.. list-table:: Clock tree paths of the Liberty views, run r4 (ps, rising edge)
+.. list-table:: Clock tree paths of the Liberty views, run r5 (ps, rising edge)
    :header-rows: 1
 
    * - Clock
@@ -170,7 +169,7 @@ views give the clock tree paths below.
 The stream and APB budgets below count from the mean register arrival. They hold as
 stated when the chip's tree brings the edge to the registers outside the block at
 the block's mean register arrival, that is, to the block's clock pin earlier by the
-mean insertion delay (for core_clk 217 ps at SS and 153 ps at FF on run r3). A chip
+mean insertion delay (for core_clk 219 ps at SS and 155 ps at FF on run r5). A chip
 timed with the Liberty views accounts for any other balance itself.
 
 
@@ -215,7 +214,7 @@ The lane budgets count from the pin, because the lane PHY launches its word from
 rx_clk<n> itself. Every other budget counts from the mean register arrival of its
 clock, which sign-off places at a register clock pin near the mean of the domain, so
 the block's insertion delay is not part of the block's share. Seen from the core_clk
-pin with run r3's mean arrival, a stream output must be valid 217 + 570 = 787 ps
+pin with run r5's mean arrival, a stream output must be valid 219 + 570 = 789 ps
 after the edge at SS. Where no minimum delay is given it is zero. In shift mode every
 port is held to at most 4 ns of input and output delay, counted from the mean
 arrival. Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with
@@ -226,7 +225,7 @@ The Liberty views time each port from its clock pin. The table gives their arcs 
 the outputs at 4 fF. The views drive the inputs ideally, so the chip's own driver
 adds its delay.
 
-.. list-table:: Liberty arcs from the clock pin, run r4 (ps)
+.. list-table:: Liberty arcs from the clock pin, run r5 (ps)
    :header-rows: 1
 
    * - Ports
@@ -266,48 +265,47 @@ adds its delay.
      - 161 to 188
      - 89 to 103
 
-On run r3 m_axis_tvalid was the slowest stream output, at 493 ps at SS with 4 fF,
-and its table ran from 473 ps at 1.44 fF to 705 ps at 92 fF. Against the 787 ps that
-the budget allows from the pin that left about 290 ps, and sign-off found 288.7 ps on
-that path with the port driver and its own extraction. The run r4 views give at most
-464 ps for a stream output at SS with 4 fF, and the slowest pin, its load table and
-sign-off's slack on it were not recorded for run r4. The reset pins carry a setup arc
-to their clock only because the constraints tie each raw reset to its clock. They
-need no timing against it.
+On run r5 m_axis_tvalid is the slowest stream output, at 464 ps at SS with 4 fF.
+The later of its rise and fall runs from 457 ps at 1.44 fF to 680 ps at 92 fF in the
+load table of the SS view. Against the 789 ps that the budget allows from the pin,
+that leaves about 325 ps. Sign-off, which times the path with the drivers of the SDC
+and its own extraction, found 312.2 ps on it. The reset pins carry a setup arc to
+their clock only because the constraints tie each raw reset to its clock. They need
+no timing against it.
 
-.. list-table:: Worst slack per interface at sign-off, functional mode, run r3 (ps)
+.. list-table:: Worst slack per interface at sign-off, functional mode, run r5 (ps)
    :header-rows: 1
 
    * - Interface
      - Setup at SS
      - Hold at FF
    * - lanes
-     - 3,192.5
-     - 277.8
+     - 3,204.7
+     - 272.8
    * - stream outputs
-     - 288.7
-     - 50.8
+     - 312.2
+     - 47.7
    * - m_axis_tready
-     - 10.2
-     - 31.8
+     - 30.4
+     - 33.3
    * - APB inputs
-     - 3,688.5
-     - 13.4
+     - 3,712.6
+     - 12.8
    * - APB outputs
-     - 4,554.8
-     - 38.4
+     - 4,551.7
+     - 37.9
    * - scan_in, scan_out
-     - 200.6
-     - 5.7
+     - 218.5
+     - 9.0
    * - raw resets, against the bound of 1,000 ps
-     - 942.2
+     - 946.2
      - not checked
 
-The slack per interface was not recorded for run r4, so the table gives run r3's.
-Run r4's worst slack over all paths is +15.2 ps of setup at SS and +8.0 ps of hold at
-FF (runs/signoff.csv), so no interface of run r4 has less. On run r3 m_axis_tready
-left only 10.2 ps at SS, so the sink has no time to give beyond its 500 ps. Hold was
-worst at FF on every interface.
+The table takes, for each interface, the worst of the endpoint slacks that sign-off
+lists on paths from or to its ports. Run r5's worst slack over all paths is +15.2 ps
+of setup at SS, inside the core, and +8.0 ps of hold at FF (runs/signoff.csv, as run
+r5 recorded it). m_axis_tready leaves only 30.4 ps at SS, so the sink has no time to
+give beyond its 500 ps. Hold is worst at FF on every interface.
 
 
 Resets
@@ -365,15 +363,14 @@ specification, sections Register map and Register access.
 Outline and pins
 ================
 
-The abstract of run r4 is a block of 242.352 x 151.470 um (1.6:1,
+The abstract of run r5 is a block of 242.352 x 151.470 um (1.6:1,
 36,709 um\ :sup:`2`) with its origin at the south-west corner of the die. The core
 is 238.032 x 147.150 um (545 rows), 2.16 um inside the die on every side. The west
 and east pins are on M4 and the north and south pins on M5. Each pin is a shape
-0.024 um wide on the die edge, and the positions below are measured along the edge
-from the south-west corner. The pins of run r3's abstract were 0.084 um deep, and the
-depth was not recorded for run r4.
+0.024 um wide and 0.084 um deep on the die edge, and the positions below are measured
+along the edge from the south-west corner.
 
-.. list-table:: Pin spans, run r4
+.. list-table:: Pin spans, run r5
    :header-rows: 1
    :widths: 10 56 34
 
@@ -427,7 +424,7 @@ Supply and IR drop
 The block has one supply pair, VDD and VSS. Its supply pins are M7 straps that run
 south to north over the core, from y = 2.151 to 149.319 um.
 
-.. list-table:: Supply pins, run r4
+.. list-table:: Supply pins, run r5
    :header-rows: 1
 
    * - Net
@@ -452,7 +449,7 @@ south to north over the core, from y = 2.151 to 149.319 um.
 The static drop inside the block is held to 3% of the supply on each rail. It is
 measured with each rail fed over all of its M7 pin shapes, so the chip grid must
 connect to every strap from M8. The power is that of the sustained workload with
-1.5 mW added for each of the 22 SRAMs. Run r4 gives 2.15% on VDD and 2.02% on VSS
+1.5 mW added for each of the 22 SRAMs. Run r5 gives 2.15% on VDD and 2.02% on VSS
 at 147.7 mW at TT. That is the block's own share. Drops in the chip grid above add to
 it, so the chip grid must be budgeted separately.
 
@@ -465,7 +462,7 @@ the activity of a testbench run simulated without cell delays, so glitch power i
 left out. Idle is the state of the specification: the lanes are up and send idle
 characters, and no frame arrives. The root gate is then closed.
 
-.. list-table:: Power, run r4 (mW)
+.. list-table:: Power, run r5 (mW)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -473,7 +470,7 @@ characters, and no frame arrives. The root gate is then closed.
      - Full load
      - Idle
    * - Testbench run and window
-     - workload, the whole run from reset (57,306 ns on run r3)
+     - workload, the whole run from reset (57,306 ns)
      - sleep, 4,186 to 4,886 ns (700 ns)
    * - Clocks
      - all six at their rates
@@ -500,11 +497,10 @@ characters, and no frame arrives. The root gate is then closed.
      - 147.66
      - 38.10
 
-The length of the workload run was not recorded for run r4, so the table gives run
-r3's. The specification holds standard-cell idle power to 15% of full load, and it
-is 1.5% (runs/r4/power_ratio.txt). The SRAM figures include the 1.5 mW per SRAM
-(33 mW in all) that the sign-off configuration adds to what their typical-only views
-state, so they are estimates. The idle window lies in the sleep run after a reset and
+The specification holds standard-cell idle power to 15% of full load, and it is 1.5%
+(runs/r5/power_ratio.txt). The SRAM figures include the 1.5 mW per SRAM (33 mW in
+all) that the sign-off configuration adds to what their typical-only views state, so
+they are estimates. The idle window lies in the sleep run after a reset and
 before any traffic, so the lanes there have not yet locked. In idle after traffic
 they stay locked, and the gate closes only after the silence threshold.
 
@@ -518,7 +514,7 @@ synchronizer of its own at these ports. The constraints bound the Gray pointers 
 600 ps from the launch flop to the first synchronizer flop and every other crossing
 to 1,000 ps, with clock latency ignored and no hold check.
 
-.. list-table:: Crossings at sign-off, run r3
+.. list-table:: Crossings at sign-off, run r5
    :header-rows: 1
    :widths: 40 20 28 12
 
@@ -559,11 +555,9 @@ to 1,000 ps, with clock latency ignored and no hold check.
      - reset synchronizer
      - 6
 
-On run r3 sign-off found 165 crossings, none of them without a listed scheme. Its
-crossings check passed on run r4 as well, but run r4's counts were not recorded, so
-the table gives run r3's. Sign-off does not see the lane buffer read data, which
-crosses inside the register file macro and is qualified by the synchronized write
-pointer.
+On run r5 sign-off found 165 crossings, none of them without a listed scheme.
+Sign-off does not see the lane buffer read data, which crosses inside the register
+file macro and is qualified by the synchronized write pointer.
 
 
 Gray buses
@@ -576,7 +570,7 @@ bit and 150 ps of spread between the bits of a bus. The top bit of each write
 pointer is launched from write_pointer[5], because the top Gray bit equals the top
 bit of the binary count.
 
-.. list-table:: Gray buses, launch flop to first synchronizer flop, run r4 (ps)
+.. list-table:: Gray buses, launch flop to first synchronizer flop, run r5 (ps)
    :header-rows: 1
 
    * - Bus
@@ -735,8 +729,8 @@ bit of the binary count.
 
 Every bit lies between 110.2 and 141.4 ps at SS and between 56.3 and 71.3 ps at FF,
 and the largest spread is 16.3 ps, so every bus is well inside 600 ps and 150 ps. The
-figures come from ``make check-gray-bus`` on the final layout of run r4 with the
-extracted parasitics (runs/r4/gray_bus.txt).
+figures come from ``make check-gray-bus`` on the final layout of run r5 with the
+extracted parasitics (runs/r5/gray_bus.txt).
 
 
 Scan
@@ -746,7 +740,7 @@ Every register is a scan flop, 9,150 in all, in thirteen chains. Chain n runs fr
 scan_in[n] to scan_out[n], and each chain has one clock, so no lockup latch is
 needed.
 
-.. list-table:: Scan chains, run r4
+.. list-table:: Scan chains, run r5
    :header-rows: 1
 
    * - Chains
@@ -780,9 +774,9 @@ needed.
 
 Every scan flop inverts, so a pattern leaves a chain delayed by its length and
 inverted when the length is odd. Each chain was shifted with a pseudo-random pattern
-at 100 MHz on the final netlist of run r4, with every reset released, one clock pin
+at 100 MHz on the final netlist of run r5, with every reset released, one clock pin
 at a time while the other chains stood still, and every bit arrived
-(runs/r4/scan_flush.txt).
+(runs/r5/scan_flush.txt).
 
 
 Known limits
@@ -791,20 +785,26 @@ Known limits
 - The SRAM macros have a typical timing view only, so their timing carries a 10%
   derate. Every figure that rests on them is an estimate: the SRAM paths of the
   Liberty views, the hold margin at SRAM inputs, the SRAM power and the static drop.
-  On run r3 the worst hold slack, 0.5 ps at FF, was at a corner-turn SRAM input. Run
-  r4's worst hold slack is 8.0 ps at FF, and its endpoint was not recorded.
-- m_axis_tready kept 10.2 ps of setup margin at SS on run r3. Run r4's figure was not
-  recorded.
-- The final layout of run r4 fills 52.9% of its core against the 54% that the outline
-  was sized for (runs/r4/floorplan_final.txt). A core of about 538 rows would come
+  On run r5 the worst hold slack, 8.0 ps at FF, is at a corner-turn SRAM input
+  (u_corner_turn.g_bank[2].u_bank.u_macro/wd_in[40]).
+- m_axis_tready keeps only 30.4 ps of setup margin at SS on run r5.
+- The final layout of run r5 fills 52.9% of its core against the 54% that the outline
+  was sized for (runs/r5/floorplan_final.txt). A core of about 538 rows would come
   nearer and was not built.
-- At SS the maximum clock tree paths of the run r4 Liberty views end 20.0 ps (pclk)
+- At SS the maximum clock tree paths of the run r5 Liberty views end 20.0 ps (pclk)
   to 37.8 ps (rx_clk2) before the latest register arrivals of
-  runs/r4/clock_tree.txt. The clock tree check times every input through the
+  runs/r5/clock_tree.txt. The clock tree check times every input through the
   BUFx2_ASAP7_75t_R driver of the SDC, as sign-off does, and the views are written
-  without it, so the gap is that driver's delay into the clock port net. The views of
-  run r3 still carried the driver, and there the gap was 3.0 to 3.3 ps. The chip's
-  own clock driver takes the place of the SDC's.
+  without it. Timed on run r5's final layout with the SDC of the views, the latest
+  registers arrive 35.6 ps (rx_clk2), 17.6 ps (pclk) and 21.0 ps (core_clk) earlier
+  than with the driver, so the driver's delay into the clock port net makes up most of
+  the gap. The views of run r3 still carried the driver, and there the gap was 3.0 to
+  3.3 ps. The chip's own clock driver takes the place of the SDC's.
+- The hand-off SDC names the reference register of each port budget as chosen at SS,
+  and states it for every corner. Sign-off chooses it again at each corner, nearest
+  that corner's mean arrival, so at FF a budget read from the hand-off SDC counts from
+  that register's FF arrival and not from the FF mean. The difference was not
+  measured.
 - Only scan shift has been simulated. No capture pattern has been run.
 - Power activity comes from simulations without cell delays, so glitch power is left
   out.
@@ -814,10 +814,11 @@ Known limits
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views into build/ipfb/views. Those of run r4 were
+``make views`` writes the hand-off views into build/ipfb/views. Those of run r5 were
 built from its final layout, one session a corner. Their read-back against the layout
-(``make check-views``) was cut off with no result, and the run's build folder was
-lost, so release run r5 writes and checks the views again.
+(``make check-views``) passed. The abstract matches the final database, every Liberty
+arc fits its budget and the insertion delay of the views is within 2.0 ps of the
+layout (runs/r5/views.txt).
 
 .. list-table::
    :header-rows: 1

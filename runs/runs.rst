@@ -120,3 +120,14 @@ the core. A record of each run is in the file named in the first column.
      - 238.0 x 147.2
      - 52.9%
      - 76,524 cells and 6,851 taps
+   * - r5 (r5.rst)
+     - fcc27ad
+     - 8
+     - release: one make signoff from a clean checkout, views, release run
+     - +15.2 / 0 (sign-off +15.2)
+     - +23.9 SS, +8.0 FF
+     - 0
+     - 0 router markers; sign-off DRC, routing and LVS pass
+     - 238.0 x 147.2
+     - 52.9%
+     - 76,524 cells and 6,851 taps
