@@ -16,15 +16,15 @@ The picture is the final layout of run r5 (cells blue, flops darker, macros grey
 
 ## Status
 
-Release 1.0 is run r5, built from commit fcc27ad in a clean checkout by one `make signoff
-THREADS=14 SIGNOFF_FLAGS=--record`, followed by `make views` and `make check-views`. `signoff run
-signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the die-area goal among them), every own
-check passes, the views read back clean (VIEWS PASS), signoff/pending is empty, and `signoff run
-signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30 groups passed, the
-recorded figures among them; runs/r5/release.txt). Run r5 gives the same figures
-as run r4, the closing run of the 545-row outline, in every report that was compared. The RTL is
-frozen at commit d842d74 (design specification, section RTL freeze). The run records are
-runs/r5.rst and runs/r4.rst, and each figure below names the run it comes from.
+Release 1.0 (tag release-1.0) is run r5, built from commit fcc27ad in a clean checkout by one `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record`, followed by `make views` and `make check-views`.
+`signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the die-area goal among them),
+every own check passes, the views read back clean (VIEWS PASS), signoff/pending is empty, and
+`signoff run signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30 groups
+passed, the recorded figures among them; runs/r5/release.txt). Run r5 gives the same figures as run
+r4, the closing run of the 545-row outline, in every report that was compared. The RTL is frozen at
+commit d842d74 (design specification, section RTL freeze). The run records are runs/r5.rst and
+runs/r4.rst, and each figure below names the run it comes from.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -92,7 +92,7 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 |---|---|
 | `make model-test` | checks of the reference model (transforms against numpy, tone continuity, restarts, quantization) |
 | `make cases` | regenerates the twiddle packages and the testbench vectors from the model |
-| `make function` | `signoff run signoff/ipfb.toml --only lock,design,bench,mutants` |
+| `make function` | `signoff run signoff/ipfb.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, pins, macros, taps, power grid, scan flops, global placement and buffer trees for nets of more than 32 loads into build/ipfb |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
