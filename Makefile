@@ -6,10 +6,11 @@ CONFIG = signoff/ipfb.toml
 
 include flow/flow.mk
 include flow/backend.mk
+include checks/top/top.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
   check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures check-views \
-  check-floorplan-final
+  check-floorplan-final port-nets
 
 all: place
 
@@ -105,11 +106,18 @@ scan-flush: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	grep -q "^SCAN FLUSH PASS" $(CHECK_DIR)/scan/flush.log
 
 # the hand-off views as make views left them; nothing here rebuilds the layout
+# one session for each mode and corner, side by side, and every one of them must pass
 check-views:
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -exit -no_init -threads 3 checks/views.tcl | tee $(CHECK_DIR)/views.txt
-	tail -n 1 $(CHECK_DIR)/views.txt | grep -q "VIEWS PASS"
+	for view in $(VIEW_NAMES); do \
+	  CHECK_VIEW=$$view CHECK_DB=$(FINAL_DB) CHECK_DIR=$(CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LIBERTY_COPY_DIR=$(CHECK_DIR)/liberty/$$view \
+	    timeout 1800 $(OPENROAD) -exit -no_init -threads 1 checks/views.tcl >$(CHECK_DIR)/views_$$view.txt 2>&1 & \
+	done; wait
+	status=0; for view in $(VIEW_NAMES); do \
+	  cat $(CHECK_DIR)/views_$$view.txt; echo; \
+	  tail -n 1 $(CHECK_DIR)/views_$$view.txt | grep -q "^VIEWS PASS" || status=1; \
+	done >$(CHECK_DIR)/views.txt; cat $(CHECK_DIR)/views.txt; grep "^VIEWS " $(CHECK_DIR)/views.txt; exit $$status
 
 power-idle:
 	$(SIGNOFF) run signoff/ipfb-idle.toml -j $(THREADS) --only power -D power_run=test=sleep
@@ -117,11 +125,13 @@ power-idle:
 power-ratio:
 	$(PYTHON) checks/power_ratio.py --full build/signoff/ipfb/report.json --idle build/signoff/ipfb-idle/report.json
 
-own-checks: four-state check-floorplan-final check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio
+own-checks: four-state check-floorplan-final check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio \
+  check-views check-top port-nets
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 signoff: finish gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j4 views NUM_CORES=3
 	$(MAKE) own-checks
 
 unit:
@@ -132,3 +142,11 @@ handoff-figures:
 	@mkdir -p build
 	$(PYTHON) flow/handoff_figures.py $(VIEWS_DIR) >build/handoff_figures.txt
 	cat build/handoff_figures.txt
+
+# port nets of the final layout against the pin capacitance of the SS view
+PORT_NETS_LIB ?= ipfb_func_slow.lib
+
+port-nets:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/final.spef CHECK_LIB=$(VIEWS_DIR)/$(PORT_NETS_LIB) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 3 flow/port_nets.tcl | tee $(CHECK_DIR)/port_nets.txt

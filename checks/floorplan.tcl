@@ -147,6 +147,55 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports checked $pins"
 
+# port buffers
+# Every port but core_clk drives or is driven by one buffer of its own, fixed beside its pin. core_clk enters at
+# its root clock gate, which the tree stage fixes under the pin, so it is not held here.
+set buffer_limit 4.0
+set buffered 0
+set unloaded 0
+set farthest 0.0
+set farthest_port "-"
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {![llength $iterms] && [$bterm getIoType] eq "INPUT"} {
+    incr unloaded
+    continue
+  }
+  if {[llength $iterms] != 1} {
+    fail "port $name reaches [llength $iterms] cell pins, not one buffer"
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    fail "port $name reaches [$inst getName], which is not a buffer"
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "port buffer [$inst getName] of $name is [$inst getPlacementStatus], not fixed"
+  }
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set dx [expr {max([$cell xMin] - $x, $x - [$cell xMax], 0)}]
+  set dy [expr {max([$cell yMin] - $y, $y - [$cell yMax], 0)}]
+  set distance [um [expr {$dx + $dy}]]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_port $name
+  }
+  if {$distance > $buffer_limit} {
+    fail [format "port buffer %s of %s stands %.2f um from its pin, over %.1f" [$inst getName] $name $distance $buffer_limit]
+  }
+  incr buffered
+}
+puts [format "port buffers %d, farthest %.2f um from its pin (%s), inputs without a load %d" $buffered $farthest $farthest_port $unloaded]
+
 # routing layers of the flow
 set route_script [file join [file dirname [info script]] .. flow route.tcl]
 if {[file exists $route_script]} {

@@ -1,6 +1,22 @@
-set checks_dir [file dirname [file normalize [info script]]]
 set tolerance 2.0
-set corners {slow fast}
+
+# one view per session
+# Each hand-off SDC holds one mode and the reference registers of one corner, and OpenSTA cannot take back an
+# input delay with a reference pin, so every view is checked in a session of its own.
+set view ""
+if {[info exists ::env(CHECK_VIEW)]} {
+  set view $::env(CHECK_VIEW)
+}
+if {![regexp {^(func|shift)_(slow|fast)$} $view -> mode corner]} {
+  puts "VIEWS FAIL: CHECK_VIEW is '$view', not one of func_slow, func_fast, shift_slow and shift_fast"
+  exit 1
+}
+set corners [list $corner]
+set process [dict get {slow SS fast FF} $corner]
+set lib_name ipfb_$view.lib
+set sdc_name ipfb_$view.sdc
+# the functional SS session of make views also writes the abstract
+set abstract [expr {$view eq "func_slow"}]
 
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
@@ -43,17 +59,21 @@ proc range_text {values} {
 # files
 # The netlist, SPEF and GDS are copies of the final files. The LEF, Liberty and SDC are written from the final
 # database, so none of them may be older than it.
-puts "Hand-off views in $views against $final_db"
+puts "Hand-off view ipfb_$view ($mode mode, $process) in $views against $final_db"
 puts [format "tolerance: insertion delay within %.1f ps of the layout, timed as the views are" $tolerance]
 puts ""
-puts [format "%-16s %12s %s" file bytes state]
-set copies {final.gds final.v final.spef}
-set written {ipfb.lef ipfb_slow.lib ipfb_fast.lib ipfb.sdc}
+puts [format "%-20s %12s %s" file bytes state]
+set copies {}
+set written [list $lib_name $sdc_name]
+if {$abstract} {
+  set copies {final.gds final.v final.spef}
+  lappend written ipfb.lef
+}
 set present {}
 foreach name [concat $written $copies] {
   set path [file join $views $name]
   if {![file exists $path]} {
-    puts [format "%-16s %12s %s" $name - missing]
+    puts [format "%-20s %12s %s" $name - missing]
     fail "$name missing from $views"
     continue
   }
@@ -70,7 +90,7 @@ foreach name [concat $written $copies] {
   } elseif {[file mtime $path] < [file mtime $final_db]} {
     set state "older than the final database"
   }
-  puts [format "%-16s %12d %s" $name [file size $path] $state]
+  puts [format "%-20s %12d %s" $name [file size $path] $state]
   if {$state ne "ok"} {
     fail "$name: $state"
   }
@@ -78,8 +98,10 @@ foreach name [concat $written $copies] {
 }
 if {![file exists $final_db]} {
   puts ""
-  puts [join $failures \n]
-  puts "VIEWS FAIL: [llength $failures] items"
+  foreach failure $failures {
+    puts $failure
+  }
+  puts "VIEWS FAIL: [llength $failures] items (ipfb_$view)"
   exit 1
 }
 
@@ -91,6 +113,8 @@ set port_delays {}
 set loads {}
 set port_bounds {}
 set drivers {}
+set cases {}
+set repeated {}
 
 proc object_names {kind args} {
   return [lmap name [concat {*}$args] {string cat $kind: $name}]
@@ -148,7 +172,7 @@ proc sdc_uncertainty {args} {
 }
 
 proc sdc_port_delay {direction args} {
-  global port_delays
+  global port_delays repeated
   lassign [sdc_options $args {-min -max -add_delay -rise -fall} {-clock -reference_pin}] options positional
   lassign $positional value objects
   set clock [lindex [objects [dict get $options -clock]] 0 1]
@@ -163,9 +187,20 @@ proc sdc_port_delay {direction args} {
     set sides max
   }
   foreach object [objects $objects] {
+    set port [lindex $object 1]
     foreach side $sides {
-      dict set port_delays [lindex $object 1] $direction $clock $side [list $value $reference]
+      if {[dict exists $port_delays $port $direction $clock $side]} {
+        lappend repeated [list $port $direction $clock $side]
+      }
+      dict set port_delays $port $direction $clock $side [list $value $reference]
     }
+  }
+}
+
+proc sdc_case {value objects} {
+  global cases
+  foreach object [objects $objects] {
+    dict set cases [lindex $object 1] $value
   }
 }
 
@@ -208,16 +243,17 @@ interp alias $reader set_input_delay {} sdc_port_delay input
 interp alias $reader set_output_delay {} sdc_port_delay output
 interp alias $reader set_driving_cell {} sdc_driver set_driving_cell
 interp alias $reader set_drive {} sdc_driver set_drive
+interp alias $reader set_case_analysis {} sdc_case
 foreach {command kind} {get_ports port get_clocks clock get_pins pin get_cells cell get_lib_cells lib_cell} {
   interp alias $reader $command {} object_names $kind
 }
-foreach command {current_design set_propagated_clock set_false_path set_timing_derate set_case_analysis} {
+foreach command {current_design set_propagated_clock set_false_path set_timing_derate} {
   interp alias $reader $command {} concat
 }
 
-set sdc_path [file join $views ipfb.sdc]
-set timing_sdc [file join $scratch views_timing.sdc]
-if {"ipfb.sdc" in $present} {
+set sdc_path [file join $views $sdc_name]
+set timing_sdc [file join $scratch views_timing_$view.sdc]
+if {$sdc_name in $present} {
   set input [open $sdc_path]
   set output [open $timing_sdc w]
   set command ""
@@ -249,13 +285,81 @@ if {"ipfb.sdc" in $present} {
     unparsed $sdc_path $first [lindex [split $command \n] 0]
   }
   if {[llength $drivers]} {
-    fail "ipfb.sdc drives its inputs ([llength $drivers] lines of [join [lsort -unique $drivers] {, }]), which the views must be written without"
+    fail "$sdc_name drives its inputs ([llength $drivers] lines of [join [lsort -unique $drivers] {, }]), which the views must be written without"
   }
   if {![dict size $clocks]} {
-    fail "ipfb.sdc creates no clock"
+    fail "$sdc_name creates no clock"
   }
 }
 interp delete $reader
+
+# mode and lane budgets
+# Sign-off holds the test pins in both modes. A port has one minimum and one maximum delay on its clock, so a
+# second one, as the flow's extra lane minimum from the mean register arrival, is a failure.
+if {$sdc_name in $present} {
+  set held [expr {$mode eq "shift" ? 1 : 0}]
+  puts ""
+  puts [format "%-10s %-8s %s" "test pin" held state]
+  foreach port {test_mode scan_en} {
+    set value [expr {[dict exists $cases $port] ? [dict get $cases $port] : "-"}]
+    set state [expr {$value eq $held ? "ok" : "FAIL"}]
+    puts [format "%-10s %-8s %s" $port $value $state]
+    if {$state ne "ok"} {
+      fail "$sdc_name holds $port at $value, where sign-off's $mode mode holds it at $held"
+    }
+  }
+  foreach port [lsort -unique [lmap entry $repeated {lindex $entry 0}]] {
+    set sides [lsort -unique [lmap entry $repeated {expr {[lindex $entry 0] eq $port ? "[lindex $entry 3] [lindex $entry 1]" : [continue]}}]]
+    fail "$sdc_name gives $port more than one [join $sides { and }] delay on a clock"
+  }
+
+  # In functional mode the lane PHY launches from rx_clk<n> itself, so its budget counts from the clock pin.
+  # In shift mode the lanes are budgeted like the other ports, from a register near the mean arrival.
+  lassign [dict get {func {300.0 2900.0 pin} shift {0.0 4000.0 register}} $mode] lane_min lane_max lane_origin
+  set lane_rows {}
+  foreach port [lsort -dictionary [dict keys $port_delays]] {
+    if {![regexp {^lane([0-3])_} $port -> lane]} {
+      continue
+    }
+    set delays [expr {[dict exists $port_delays $port input] ? [dict get $port_delays $port input] : {}}]
+    set state ok
+    if {[dict keys $delays] ne "rx_clk$lane"} {
+      set state "on clocks [dict keys $delays]"
+    } else {
+      foreach side {min max} expected [list $lane_min $lane_max] {
+        if {![dict exists $delays rx_clk$lane $side]} {
+          set state "no $side delay"
+          break
+        }
+        lassign [dict get $delays rx_clk$lane $side] value reference
+        set origin [expr {$reference eq "" ? "pin" : "register"}]
+        if {abs($value - $expected) > 0.05 || $origin ne $lane_origin} {
+          set state [format "%s %.1f ps from the %s" $side $value $origin]
+          break
+        }
+      }
+    }
+    dict lappend lane_rows [list $lane $state] $port
+  }
+  puts ""
+  puts [format "lane inputs in %s mode: minimum %.1f ps and maximum %.1f ps from the %s" $mode $lane_min $lane_max \
+    [expr {$lane_origin eq "pin" ? "rx_clk pin" : "register nearest the mean arrival"}]]
+  puts [format "%-5s %5s %s" lane ports state]
+  foreach key [lsort [dict keys $lane_rows]] {
+    lassign $key lane state
+    set ports [dict get $lane_rows $key]
+    puts [format "%-5s %5d %s" $lane [llength $ports] $state]
+    if {$state ne "ok"} {
+      fail [format "%d lane %s inputs (%s ...): %s, where sign-off's %s mode has %.1f ps to %.1f ps from the %s" \
+        [llength $ports] $lane [lindex $ports 0] $state $mode $lane_min $lane_max $lane_origin]
+    }
+  }
+  foreach lane {0 1 2 3} {
+    if {![llength [lsearch -all -index 0 [dict keys $lane_rows] $lane]]} {
+      fail "$sdc_name gives lane $lane no input delay"
+    }
+  }
+}
 
 # abstract LEF
 proc read_lef_abstract {path} {
@@ -575,13 +679,13 @@ proc arc_value {ports pin type related tables {load 0.0}} {
 set known_types {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}
 set liberty {}
 foreach corner $corners {
-  set name ipfb_$corner.lib
+  set name $lib_name
   if {$name ni $present} {
     continue
   }
   lassign [read_liberty_view [file join $views $name]] library cell ports
-  if {$library ne "ipfb_$corner" || $cell ne [$block getName]} {
-    fail "$name holds library '$library' and cell '$cell', not ipfb_$corner and [$block getName]"
+  if {$library ne "ipfb_$view" || $cell ne [$block getName]} {
+    fail "$name holds library '$library' and cell '$cell', not ipfb_$view and [$block getName]"
   }
   foreach pin [dict keys $ports] {
     if {![dict exists $terminals $pin]} {
@@ -608,23 +712,36 @@ foreach corner $corners {
 }
 
 # final layout
-# The layout is timed as the views are, with the hand-off SDC less its port drivers and without derates, which
-# the views leave to the top.
-set ::env(SDC_FILE) $timing_sdc
-source [file join $checks_dir .. flow corners.tcl]
+# The layout is timed as the views are, at the view's corner with the hand-off SDC less its port drivers and
+# without derates, which the views leave to the top.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners $corner
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow cell_liberty.tcl]
+foreach vt {L R SL} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty -corner $corner [cell_liberty $group $vt $process]
+  }
+}
+foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+  read_liberty -corner $corner $lib_dir/$macro.lib
+}
+if {$sdc_name in $present} {
+  read_sdc $timing_sdc
+} else {
+  fail "the layout is timed without constraints, because $sdc_name is missing"
+}
 set_propagated_clock [all_clocks]
 if {![file exists $spef]} {
   fail "no parasitics at $spef"
   set parasitics none
 } else {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef -corner $corner $spef
   set parasitics "extracted ($spef)"
 }
 unset_timing_derate
 puts ""
-puts "Final layout timed with parasitics $parasitics"
+puts "Final layout timed at $process in $mode mode with parasitics $parasitics"
 
 # late or early arrival of one edge at a pin, launched by a rising clock edge, by corner and clock
 proc pin_arrivals {pin side edge} {
@@ -670,7 +787,7 @@ dict for {clock definition} $clocks {
     }
     set ports [dict get $liberty $corner]
     if {![dict exists $ports $port] || ![dict get $ports $port clock]} {
-      fail "ipfb_$corner.lib does not mark $port as a clock"
+      fail "$lib_name does not mark $port as a clock"
     }
     set view_min [arc_value $ports $port min_clock_tree_path "" cell_rise]
     set view_max [arc_value $ports $port max_clock_tree_path "" cell_rise]
@@ -693,11 +810,10 @@ dict for {clock definition} $clocks {
 # port arcs against the budgets
 # Stream, APB and scan budgets count from the reference pin of the SDC, a register near the mean clock arrival,
 # so that pin's latency moves them. A port under a set_max_delay is held to that bound in place of the period,
-# with the clock's latest insertion delay added to its arc. write_timing_model leaves the output driver's delay
-# into the block's own port net out of the clock-to-output, so an output is judged by the later of the view's
-# and the layout's figure.
-set largest_shortfall 0.0
-set shortfall_port "-"
+# with the clock's latest insertion delay added to its arc. An input's hold arc must fit below its minimum delay
+# less the hold uncertainty. write_timing_model leaves the output driver's delay into the block's own port net
+# out of the clock-to-output, so an output is judged by the later of the view's and the layout's figure, and
+# the difference is listed for every output.
 set interfaces {
   lane0 lane0_* lane1 lane1_* lane2 lane2_* lane3 lane3_*
   stream m_axis_* apb apb_* scan {scan_in* scan_out*} test {test_mode scan_en} reset {*rst_n* presetn}
@@ -714,12 +830,12 @@ proc interface_of {port} {
   return $port
 }
 
-proc reference_latency {reference corner clock} {
+proc reference_latency {reference corner clock side} {
   if {$reference eq ""} {
     return 0.0
   }
   set pin [get_pins $reference]
-  set arrivals [pin_arrivals $pin max rise]
+  set arrivals [pin_arrivals $pin $side rise]
   if {![dict exists $arrivals [list $corner $clock]]} {
     fail "no $clock arrival at the reference pin $reference at $corner"
     return 0.0
@@ -727,7 +843,24 @@ proc reference_latency {reference corner clock} {
   return [dict get $arrivals [list $corner $clock]]
 }
 
+# every signal terminal other than a clock port carries a delay in the SDC
+set clock_ports [concat {*}[lmap definition [dict values $clocks] {lindex $definition 1}]]
+if {$sdc_name in $present} {
+  dict for {name terminal} $terminals {
+    lassign $terminal io_type sig_type
+    if {$sig_type in {POWER GROUND} || $name in $clock_ports} {
+      continue
+    }
+    set direction [string tolower $io_type]
+    if {![dict exists $port_delays $name $direction]} {
+      fail "$sdc_name gives the $direction $name no $direction delay"
+    }
+  }
+}
+
 set rows {}
+set output_rows {}
+set unreached {}
 foreach port [lsort -dictionary [dict keys $port_delays]] {
   foreach direction {input output} {
     if {![dict exists $port_delays $port $direction]} {
@@ -735,12 +868,20 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
     }
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
-      fail "ipfb.sdc constrains $port, which is no terminal"
+      fail "$sdc_name constrains $port, which is no terminal"
       continue
     }
+    # a pin held by case analysis has no arc
+    if {[dict exists $cases $port]} {
+      continue
+    }
+    set scan_port [string match scan_* $port]
     set port_pin [sta::find_pin $port]
     if {$direction eq "input"} {
       set reaches [llength [get_fanout -from [get_ports $port] -endpoints_only -flat]]
+      if {!$reaches} {
+        lappend unreached $port
+      }
     } else {
       set layout_output [pin_arrivals $port_pin max rise]
       foreach {key time} [pin_arrivals $port_pin max fall] {
@@ -751,7 +892,7 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
     }
     dict for {clock sides} [dict get $port_delays $port $direction] {
       if {![dict exists $sides max] || ![dict exists $clocks $clock]} {
-        fail "ipfb.sdc gives $port no maximum $direction delay on a defined clock"
+        fail "$sdc_name gives $port no maximum $direction delay on a defined clock"
         continue
       }
       lassign [dict get $sides max] outside reference
@@ -762,14 +903,14 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
           continue
         }
         set ports [dict get $liberty $corner]
-        set shift [reference_latency $reference $corner $clock]
+        set shift [reference_latency $reference $corner $clock max]
         set kind [expr {$direction eq "input" ? "setup" : "clock-to-output"}]
         set bound ""
         if {$direction eq "input"} {
           set arc [arc_value $ports $port setup_rising $clock_port {rise_constraint fall_constraint}]
           if {$arc eq ""} {
-            if {$reaches} {
-              fail "ipfb_$corner.lib has no setup arc from $port to $clock_port, which the layout times"
+            if {$reaches || ($mode eq "shift" && $scan_port)} {
+              fail "$lib_name has no setup arc from $port to $clock_port, which the layout times"
             }
             continue
           }
@@ -780,6 +921,27 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
             set kind "setup, bounded"
           }
           set layout_value ""
+
+          # hold, against the minimum delay from its own reference
+          set hold [arc_value $ports $port hold_rising $clock_port {rise_constraint fall_constraint}]
+          if {$hold eq ""} {
+            if {$reaches && ([string match lane* $port] || ($mode eq "shift" && $scan_port))} {
+              fail "$lib_name has no hold arc from $port to $clock_port, which the layout times"
+            }
+          } elseif {![dict exists $sides min]} {
+            fail "$sdc_name gives $port no minimum input delay on $clock"
+          } else {
+            lassign [dict get $sides min] inside early_reference
+            set early [reference_latency $early_reference $corner $clock min]
+            set hold_limit [dict get $uncertainty $clock -hold]
+            set hold_margin [expr {$inside + $early - $hold - $hold_limit}]
+            if {$hold_margin < 0} {
+              fail [format "%s hold at %s: arc %.1f ps against %.1f ps outside and %.1f ps of reference leaves %.1f ps" \
+                $port $corner $hold $inside $early $hold_margin]
+            }
+            set key [list [interface_of $port] $direction $corner $clock hold]
+            dict lappend rows $key [list $port $hold $inside $early $hold_limit $hold_margin ""]
+          }
         } else {
           set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0.0}]
           set arc [arc_value $ports $port rising_edge $clock_port {cell_rise cell_fall} $load]
@@ -788,20 +950,15 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
             set layout_value [dict get $layout_output [list $corner $clock]]
           }
           if {$arc eq ""} {
-            if {$layout_value ne ""} {
-              fail "ipfb_$corner.lib has no clock-to-output arc from $clock_port to $port, which the layout times"
-            }
+            fail "$lib_name has no clock-to-output arc from $clock_port to $port"
             continue
           }
           if {$layout_value eq ""} {
-            fail "the layout times no path from $clock to $port at $corner, which ipfb_$corner.lib has"
-            set layout_value $arc
+            fail "the layout times no path from $clock to $port at $corner, which $lib_name has"
+          } else {
+            dict set output_rows $port [list $clock $arc $layout_value]
           }
-          if {$layout_value - $arc > $largest_shortfall} {
-            set largest_shortfall [expr {$layout_value - $arc}]
-            set shortfall_port "$port at $corner"
-          }
-          set used [expr {max($arc, $layout_value) + $outside - $shift}]
+          set used [expr {max($arc, $layout_value eq "" ? $arc : $layout_value) + $outside - $shift}]
         }
         set budget [expr {$bound ne "" ? $bound : $limit}]
         set margin [expr {$budget - $used}]
@@ -832,12 +989,42 @@ foreach key [lsort -dictionary [dict keys $rows]] {
   puts [format "%-7s %-5s %-8s %-16s %5d %-16s %-16s %8s %-14s %8s %8.1f %s" $interface $corner $clock $kind [llength $entries] \
     [range_text $arcs] [range_text $layouts] [range_text $outsides] [range_text $shifts] [range_text $budgets] $worst $state]
 }
-puts [format "largest clock-to-output of the layout over the view: %.1f ps (%s)" $largest_shortfall $shortfall_port]
+if {[llength $unreached]} {
+  puts "inputs that reach no timing endpoint, so have no arc: [join $unreached {, }]"
+}
+
+# clock-to-output of the view against the layout
+# A difference is listed and not judged, because the budget above already takes the later figure.
+puts ""
+puts [format "%-18s %-8s %10s %10s %14s %s" output clock "view ps" "layout ps" "view - layout" state]
+set early_outputs {}
+set largest_difference 0.0
+set largest_port "-"
+foreach port [lsort -dictionary [dict keys $output_rows]] {
+  lassign [dict get $output_rows $port] clock arc layout_value
+  set difference [expr {$arc - $layout_value}]
+  set state ok
+  if {$difference < -$tolerance} {
+    set state "view early"
+    lappend early_outputs $port
+  } elseif {$difference > $tolerance} {
+    set state "view late"
+  }
+  if {abs($difference) > abs($largest_difference)} {
+    set largest_difference $difference
+    set largest_port $port
+  }
+  puts [format "%-18s %-8s %10.1f %10.1f %14.1f %s" $port $clock $arc $layout_value $difference $state]
+}
+puts [format "%d of %d outputs: view earlier than the layout by more than %.1f ps, largest difference %.1f ps (%s)" \
+  [llength $early_outputs] [dict size $output_rows] $tolerance $largest_difference $largest_port]
 
 puts ""
 if {[llength $failures]} {
-  puts [join $failures \n]
-  puts "VIEWS FAIL: [llength $failures] items"
+  foreach failure $failures {
+    puts $failure
+  }
+  puts "VIEWS FAIL: [llength $failures] items (ipfb_$view)"
   exit 1
 }
-puts "VIEWS PASS: the LEF matches the final database, every arc fits its budget and the insertion delay is within $tolerance ps"
+puts "VIEWS PASS: ipfb_$view fits every budget of its SDC, its insertion delay is within $tolerance ps[expr {$abstract ? " and the LEF matches the final database" : ""}]"

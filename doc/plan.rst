@@ -914,6 +914,84 @@ at least eight tracks apart. Positions are from the west or south core edge.
      - 28
 
 
+Every signal port has a buffer of its own, fixed in the free sites nearest its pin
+before global placement. An input port then drives only its buffer's input, and an
+output port is driven only by its buffer, so the port net inside the block is a few
+microns long. The hand-off views time each port from its pin, and
+write_timing_model leaves an output driver's delay into the block's own port net out
+of the clock-to-output. In release 1.0 (run r5) the placer was free to move the port
+buffers, and the scan_out buffers were placed beside the last flop of their chain.
+Measured on that layout (runs/r5/port_nets.txt), the port nets reached up to the
+distances below, and the views' clock-to-output was early by up to 86.7 ps at SS on
+scan_out (run v1). The reach is the distance from the pin to the farthest cell pin
+on the net.
+
+.. list-table:: Port nets of run r5
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Ports
+     - Count
+     - Reach (um)
+     - Wire (fF)
+     - Pin capacitance of the view (fF)
+   * - scan_out
+     - 13
+     - up to 231.1
+     - up to 30.73
+     - 3.54 to 30.73
+   * - stream outputs
+     - 36
+     - up to 31.0
+     - up to 4.47
+     - 0.24 to 4.47
+   * - APB outputs
+     - 35
+     - up to 23.1
+     - up to 3.72
+     - 0.18 to 3.72
+   * - m_axis_tready
+     - 1
+     - 29.0
+     - 2.03
+     - 2.55
+   * - lane, APB, reset, test and scan inputs
+     - 144
+     - up to 13.1
+     - up to 1.29
+     - 0 (no load) to 1.81
+   * - rx_clk0 to rx_clk3
+     - 4
+     - up to 40.3
+     - up to 3.88
+     - 6.33 to 7.38
+   * - pclk
+     - 1
+     - 7.3
+     - 0.67
+     - 3.01
+   * - core_clk
+     - 1
+     - 8.5
+     - 0.95
+     - 3.62
+
+An output's pin capacitance in the view is the wire of its port net, which the
+chip's load adds to, and an input's is that wire with its buffer's input. The
+outputs therefore carry the error, and the inputs are short already. Each lane
+clock and pclk likewise enters through a BUFx16f_ASAP7_75t_SL fixed at its pin,
+which drives the tree root and, for a lane, its SRAM clock buffer, so that the
+chip's clock driver sees one buffer input. core_clk enters at its root clock gate,
+which the tree stage fixes under the pin. The port nets are kept from repair, so
+that no hold or repair buffer comes between a pin and its buffer. The 17 APB inputs that
+synthesis leaves without a load (apb_penable and apb_pwdata[31:16]) have no buffer.
+
+The signal ports had buffers in release 1.0 as well, so the cost in cells is the
+five clock port buffers (1.6 um\ :sup:`2`). The wire to the buffer is driven from
+inside the block instead, and the outputs' share of the period takes its delay.
+The floorplan check holds every port buffer but core_clk's root gate within 4 um of
+its pin and fixed, on the placed and on the final layout.
+
 Arithmetic and quantization
 ===========================
 
@@ -1092,6 +1170,52 @@ closest to the 1.0 ns period. Their slack is measured at each stage of the flow 
 recorded in the run table. The read enable path has not yet been timed after
 routing.
 
+
+Hand-off views
+==============
+
+The block is handed to the chip as its GDS, an abstract LEF, a Liberty view and an
+SDC for each mode and corner, and its final netlist with SPEF. Each Liberty view and
+SDC is written in an OpenROAD session of its own, with one corner loaded and the
+constraints of sign-off in that mode, so the test pins are held as sign-off holds
+them and the lane inputs carry 2.9 ns maximum and 0.3 ns minimum from their rx_clk
+pin in functional mode. Each SDC names the reference registers of its port budgets
+as chosen at its own corner. The views are written from the SDC without its port
+driver, since the chip's own drivers take its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Mode
+     - Corner
+     - Liberty
+     - SDC
+   * - func
+     - SS
+     - ipfb_func_slow.lib
+     - ipfb_func_slow.sdc
+   * - func
+     - FF
+     - ipfb_func_fast.lib
+     - ipfb_func_fast.sdc
+   * - shift
+     - SS
+     - ipfb_shift_slow.lib
+     - ipfb_shift_slow.sdc
+   * - shift
+     - FF
+     - ipfb_shift_fast.lib
+     - ipfb_shift_fast.sdc
+
+The views must time a top as the block's own netlist and parasitics do. A top that
+reads the block is timed twice, once with the Liberty view and once flat, with the
+final netlist and SPEF in its place. At every signal port, corner and mode, the
+slack at the top's registers from the view may exceed the flat slack by at most
+2 ps, setup or hold, and may fall short of it by at most 10 ps. The insertion delay
+of each clock pin in the view stays within 2 ps of the final layout at the same
+corner. The view check (``make check-views``) holds the second target and the top
+harness (``make check-top``) the first.
 
 Verification
 ============

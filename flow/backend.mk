@@ -61,6 +61,9 @@ gds: $(BUILD_DIR)/final.gds
 # hand-off views
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_SDC = $(BUILD_DIR)/views_constraints.sdc
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_NAMES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 # The views are written from a copy of the SDC without its port driver, because write_timing_model counts the
 # clock port's driver into every arc. A later set_drive 0 does not take the driving cell away.
@@ -70,11 +73,22 @@ $(VIEWS_SDC): $(SDC)
 	! grep -q '^[^#]*set_driv' $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/ipfb_%.lib: $(BUILD_DIR)/final.odb $(PROJECT_DIR)/flow/views.tcl $(VIEWS_SDC)
+# the SDC takes its reference registers from the sign-off procedures, so they count as an input
+$(eval $(call inputs_file,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEWS_SDC) \
+  /opt/signoff/sdc.tcl $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/flow/cell_liberty.tcl,VIEW_MODES=$(VIEW_MODES) VIEW_CORNERS=$(VIEW_CORNERS)))
+
+# one session for each mode and corner
+# Each session loads a single corner, so that the SDC picks the reference registers at that corner and the
+# view takes that corner's arcs. The abstract comes from the functional SS session.
+$(VIEWS_DIR)/ipfb_%.lib $(VIEWS_DIR)/ipfb_%.sdc: $(BUILD_DIR)/views.inputs
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
-	INPUT_DB=$(BUILD_DIR)/final.odb VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(BUILD_DIR)/final.spef \
-	  SDC_FILE=$(VIEWS_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	INPUT_DB=$(BUILD_DIR)/final.odb SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(BUILD_DIR)/final.spef SDC_FILE=$(VIEWS_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBERTY_COPY_DIR=$(BUILD_DIR)/liberty/$* \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/views_$*.log $(PROJECT_DIR)/flow/views.tcl
 
-views: $(VIEWS_DIR)/ipfb_slow.lib $(VIEWS_DIR)/ipfb_fast.lib $(BUILD_DIR)/final.gds
+$(VIEWS_DIR)/ipfb.lef: $(VIEWS_DIR)/ipfb_func_slow.lib
+
+views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/ipfb_$(name).lib $(VIEWS_DIR)/ipfb_$(name).sdc) $(VIEWS_DIR)/ipfb.lef \
+  $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(VIEWS_DIR)/

@@ -264,7 +264,9 @@ proc tree_net {net} {
   if {![dict exists $leaf_roots $name]} {
     set driver [$net getFirstOutput]
     set root $name
-    if {$driver ne "NULL" && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # the walk stops below a clock port buffer, whose output net the macro pins were taken from
+    if {$driver ne "NULL" && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![string match *_port_buffer [[$driver getInst] getName]]} {
       set root [tree_net [[[$driver getInst] findITerm A] getNet]]
     }
     dict set leaf_roots $name $root

@@ -241,7 +241,7 @@ def main():
     arguments = parser.parse_args()
 
     lef = arguments.views / "ipfb.lef"
-    libs = [arguments.views / "ipfb_slow.lib", arguments.views / "ipfb_fast.lib"]
+    libs = [arguments.views / f"ipfb_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast")]
     for path in [lef] + libs:
         if not path.is_file():
             fail(f"missing {path}")

@@ -105,35 +105,21 @@ proc chain_end {order} {
   return $order
 }
 
-# the placement nearest a pin inside the core, which legalization then moves onto a row
-proc pin_location {bterm} {
-  set core [[ord::get_db_block] getCoreArea]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-  return [list $x $y]
-}
-
 # stitching
-# Every SDFH flop has only QN, so the data inverts at each stage of a chain.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+# Every SDFH flop has only QN, so the data inverts at each stage of a chain. The port buffers of the chains
+# were fixed beside their pins by the placement stage.
 set record [open [file dirname $::env(OUTPUT_DB)]/scan_chains.txt w]
 set chain 0
 foreach entry $chains {
   lassign $entry clock flops
   set order [chain_end $flops]
 
-  # the chain starts at a buffer beside its scan_in pin
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {[$port getNet] eq "NULL"} {
-    $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  # the chain starts at the buffer of its scan_in pin
+  set buffer [$block findInst scan_in_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    error "scan_in\[$chain\] has no port buffer"
   }
-  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
-  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  [$buffer findITerm A] connect [$port getNet]
-  [$buffer findITerm Y] connect $previous
-  $buffer setLocation {*}[pin_location $port]
-  $buffer setPlacementStatus PLACED
+  set previous [[$buffer findITerm Y] getNet]
   puts $record "chain $chain $clock [llength $order]"
   foreach flop $order {
     set inst [lindex $flop 0]
@@ -144,18 +130,21 @@ foreach entry $chains {
     puts $record [string map {\\ {}} [$inst getName]]
   }
 
-  # The port loses its tie cell and gets a buffer beside the last flop.
-  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  foreach iterm [$output getITerms] {
+  # the last flop takes the place of the tie cell on the scan_out buffer
+  set buffer [$block findInst scan_out_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    error "scan_out\[$chain\] has no port buffer"
+  }
+  set input [$buffer findITerm A]
+  set tied_net [$input getNet]
+  foreach iterm [$tied_net getITerms] {
     if {[$iterm isOutputSignal]} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[[lindex $order end 0] getLocation]
-  $buffer setPlacementStatus PLACED
+  $input disconnect
+  odb::dbNet_destroy $tied_net
+  $input connect $previous
 
   puts "chain $chain on $clock: [llength $order] flops, ends at [[lindex $order end 0] getName]"
   incr chain
