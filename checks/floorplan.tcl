@@ -150,7 +150,7 @@ puts "ports checked $pins"
 # port buffers
 # Every port but core_clk drives or is driven by one buffer of its own, fixed beside its pin. core_clk enters at
 # its root clock gate, which the tree stage fixes under the pin, so it is not held here.
-set buffer_limit 4.0
+set buffer_limit 5.0
 set buffered 0
 set unloaded 0
 set farthest 0.0

@@ -989,7 +989,11 @@ synthesis leaves without a load (apb_penable and apb_pwdata[31:16]) have no buff
 The signal ports had buffers in release 1.0 as well, so the cost in cells is the
 five clock port buffers (1.6 um\ :sup:`2`). The wire to the buffer is driven from
 inside the block instead, and the outputs' share of the period takes its delay.
-The floorplan check holds every port buffer but core_clk's root gate within 4 um of
+Repair may still resize a port buffer in place (scan_en's became a BUFx12 in one
+placement), so each is given the width of the widest buffer (1.62 um) when it is
+placed, and a cell that grows never overlaps another fixed cell. The APB buffers then
+take up to four rows under their pins. The floorplan check holds every port buffer but
+core_clk's root gate within 5 um of
 its pin and fixed, on the placed and on the final layout.
 
 Arithmetic and quantization

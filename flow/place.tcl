@@ -79,6 +79,8 @@ foreach bterm [$block getBTerms] {
 # Every port buffer is fixed in the free sites nearest its pin before global placement, so that the port net
 # inside the block is a few microns long and the views' arcs and pin capacitances carry the buffer. The port
 # nets are kept from repair, so that no hold or repair buffer comes between a pin and its port buffer.
+# Repair may still resize a port buffer in place (scan_en's became a BUFx12 in one run), so each one is given
+# the width of the widest buffer, and a fixed cell that grows never overlaps another.
 set rows {}
 set rows_at {}
 set core_bottom [[$block getCoreArea] yMin]
@@ -124,11 +126,19 @@ proc free_site {row x width} {
 }
 
 set search [expr {20 * [$block getDefUnits]}]
+set reserve 0
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match BUF* [$master getName]]} {
+      set reserve [expr {max($reserve, [$master getWidth])}]
+    }
+  }
+}
 dict for {port buffer} $port_buffers {
   set box [[$block findBTerm $port] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set width [[$buffer getMaster] getWidth]
+  set width [expr {max($reserve, [[$buffer getMaster] getWidth])}]
   set best ""
   foreach entry [lsort -integer -index 0 [lmap entry $rows {list [expr {abs(([lindex $entry 2] + [lindex $entry 4]) / 2 - $pin_y)}] $entry}]] {
     lassign $entry row_distance row_entry

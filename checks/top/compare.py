@@ -8,7 +8,7 @@ OPTIMISM_LIMIT = 2.0
 PESSIMISM_LIMIT = 10.0
 RESETS = ("core_rst_n", "presetn", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3")
 CHECKS = ("setup", "hold")
-LINE = re.compile(r"(slack|plain|checks) (\S+) (setup|hold) (none|-?\d+\.\d+)(?: .*)?$")
+LINE = re.compile(r"(slack|derated|checks) (\S+) (setup|hold) (none|-?\d+\.\d+)(?: .*)?$")
 
 
 def read_case(path, ports, errors):
@@ -149,7 +149,7 @@ def main():
                 if verdict != "ok":
                     misses.append((case, port, check, f"abstract {mine:.2f} flat {reference:.2f} ps ({difference:+.2f})"))
                 rows.append((case, port, direction, clock, check, mine, reference, difference, verdict))
-                for label in ("plain", "checks"):
+                for label in ("derated", "checks"):
                     other = abstract.get((label, port, check))
                     if other is not None:
                         key = (case, direction, check, label)
@@ -180,13 +180,13 @@ def main():
         print(f"{case:12} {group:18} {spread(entry['setup']):>24} {spread(entry['hold']):>24}  {entry['misses'] or ''}")
 
     print()
-    print("derates: abstract - flat (ps) with the top derate on the block's arcs (slack), with the block's arcs")
-    print("underated (plain), and with the derate also on the block's timing checks (checks)")
-    print(f"{'case':12} {'dir':6} {'check':5} {'slack':>18} {'plain':>18} {'checks':>18}")
+    print("derates: abstract - flat (ps) with the block's arcs as written (slack), with the top derate on them")
+    print("as well (derated), and with the derate also on the block's timing checks (checks)")
+    print(f"{'case':12} {'dir':6} {'check':5} {'slack':>18} {'derated':>18} {'checks':>18}")
     for case in args.cases:
         for direction in ("input", "output"):
             for check in CHECKS:
-                cells = [spread(experiment.get((case, direction, check, label), [])) for label in ("slack", "plain", "checks")]
+                cells = [spread(experiment.get((case, direction, check, label), [])) for label in ("slack", "derated", "checks")]
                 print(f"{case:12} {direction:6} {check:5} {cells[0]:>18} {cells[1]:>18} {cells[2]:>18}")
 
     print()

@@ -24,6 +24,7 @@ foreach vt {L R SL} {
 }
 if {$way eq "abstract"} {
   read_liberty [need $views/ipfb_${mode}_$corner.lib]
+  read_liberty -min [need $views/ipfb_${mode}_${corner}_early.lib]
 } else {
   foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
     read_liberty [need $lib_dir/$macro.lib]
@@ -120,15 +121,14 @@ if {$way eq "flat"} {
 }
 
 # derate experiments on the abstract
-# The same top is timed again with the block's own arcs underated, and with the derates also on timing
-# checks, to show which of its arcs the top derate reaches.
+# The views carry the block's derates, so the top leaves the block's arcs underated. The same top is timed
+# again with the top's derates on the block's arcs as well, and then on its timing checks too, to show what
+# derating the block twice costs.
 if {$way eq "abstract"} {
   set block [get_lib_cells */ipfb]
-  set_timing_derate -early 1.0 -cell_delay $block
-  set_timing_derate -late 1.0 -cell_delay $block
-  measure $out plain $ports $way
   set_timing_derate -early 0.95 -cell_delay $block
   set_timing_derate -late 1.05 -cell_delay $block
+  measure $out derated $ports $way
   set_timing_derate -early 0.95 -cell_check $block
   set_timing_derate -late 1.05 -cell_check $block
   measure $out checks $ports $way

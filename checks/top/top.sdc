@@ -29,6 +29,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The Liberty view of the block carries the block's own derates, so its arcs are not derated again. The view
+# exists in the abstract timing only.
+set block [get_lib_cells -quiet */ipfb]
+if {[llength $block]} {
+  set_timing_derate -early 1.0 -cell_delay $block
+  set_timing_derate -late 1.0 -cell_delay $block
+}
+
 # the SRAM macros are instances in the flat netlist only
 foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   set cells [get_lib_cells -quiet */$macro]
