@@ -992,9 +992,9 @@ inside the block instead, and the outputs' share of the period takes its delay.
 Repair may still resize a port buffer in place (scan_en's became a BUFx12 in one
 placement), so each is given the width of the widest buffer (1.62 um) when it is
 placed, and a cell that grows never overlaps another fixed cell. The APB buffers then
-take up to four rows under their pins. The floorplan check holds every port buffer but
-core_clk's root gate within 5 um of
-its pin and fixed, on the placed and on the final layout.
+take up to four rows under their pins. The floorplan check holds every port buffer
+but core_clk's root gate within 5 um of its pin and fixed, on the placed and on the
+final layout.
 
 Arithmetic and quantization
 ===========================

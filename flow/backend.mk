@@ -75,12 +75,13 @@ $(VIEWS_SDC): $(SDC)
 
 # the SDC takes its reference registers from the sign-off procedures, so they count as an input
 $(eval $(call inputs_file,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEWS_SDC) \
-  /opt/signoff/sdc.tcl $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/flow/cell_liberty.tcl,VIEW_MODES=$(VIEW_MODES) VIEW_CORNERS=$(VIEW_CORNERS)))
+  /opt/signoff/sdc.tcl $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/flow/cell_liberty.tcl \
+  $(PROJECT_DIR)/flow/views_derate.py,VIEW_MODES=$(VIEW_MODES) VIEW_CORNERS=$(VIEW_CORNERS)))
 
 # one session for each mode and corner
 # Each session loads a single corner, so that the SDC picks the reference registers at that corner and the
 # view takes that corner's arcs. The abstract comes from the functional SS session.
-$(VIEWS_DIR)/ipfb_%.lib $(VIEWS_DIR)/ipfb_%.sdc: $(BUILD_DIR)/views.inputs
+$(VIEWS_DIR)/ipfb_%.lib $(VIEWS_DIR)/ipfb_%_early.lib $(VIEWS_DIR)/ipfb_%.sdc: $(BUILD_DIR)/views.inputs
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
 	INPUT_DB=$(BUILD_DIR)/final.odb SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(BUILD_DIR)/final.spef SDC_FILE=$(VIEWS_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -89,6 +90,7 @@ $(VIEWS_DIR)/ipfb_%.lib $(VIEWS_DIR)/ipfb_%.sdc: $(BUILD_DIR)/views.inputs
 
 $(VIEWS_DIR)/ipfb.lef: $(VIEWS_DIR)/ipfb_func_slow.lib
 
-views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/ipfb_$(name).lib $(VIEWS_DIR)/ipfb_$(name).sdc) $(VIEWS_DIR)/ipfb.lef \
+views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/ipfb_$(name).lib $(VIEWS_DIR)/ipfb_$(name)_early.lib $(VIEWS_DIR)/ipfb_$(name).sdc) \
+  $(VIEWS_DIR)/ipfb.lef \
   $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(VIEWS_DIR)/

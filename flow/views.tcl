@@ -43,12 +43,15 @@ foreach {side cell_factor macro_factor} {late 1.05 1.10 early 0.95 0.90} {
 }
 
 # parasitics of the final layout, or the global routes before it exists
-if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
-  read_spef $::env(SPEF_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -global_routing
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+  }
 }
+read_parasitics
 
 # The SDC picks the reference register of each port budget by the arrivals that it sees, so it is read once
 # the parasitics are in. SIGNOFF_MODE gives the constraints of sign-off in that mode, with the test pins held.
@@ -58,9 +61,27 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views/$name.sdc
 
 # The model counts the SDC load of each output into its clock-to-output delay and then adds the load of the
-# top, so the outputs are unloaded here.
+# top, so the outputs are unloaded. The reduced parasitics keep the load of the first timing, so they are
+# read again.
 set_load 0 [all_outputs]
+read_parasitics
 unset_timing_derate
+
+# port capacitance at its minimum
+# The model gives each pin the larger load of its block net, and the top's hold timing wants the smaller.
+set caps [open $work/port_caps.txt w]
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  set net [sta::find_net $port_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  puts $caps "$port_name [expr {1e15 * [$net capacitance [sta::cmd_scene] min]}]"
+}
+close $caps
+
+# the top's clock ports reach the clock pins with a few picoseconds of transition
+set_input_transition 5 [all_inputs]
 
 # wire derates
 write_sdf -digits 6 -no_timestamp $work/wires_in.sdf
@@ -86,7 +107,7 @@ read_sdf $work/early.sdf
 file delete $work/early_in.sdf $work/early.sdf
 write_timing_model -library_name ${name}_early $work/${name}_early_model.lib
 puts [exec python3 $derate merge --name $name --slews {*}$slews --libs {*}$models \
-  --early $work/${name}_early_model.lib --out $views/$name.lib --out-early $views/${name}_early.lib]
+  --early $work/${name}_early_model.lib --caps $work/port_caps.txt --out $views/$name.lib --out-early $views/${name}_early.lib]
 
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ipfb.lef

@@ -150,6 +150,24 @@ def merge(args):
     early_lib = OUTPUT_TABLE.sub(lambda match: match.group(1) + next(early_values) + match.group(3), late)
     early_lib = re.sub(r"library \((\w+)\)", rf"library ({args.name}_early)", early_lib, count=1)
 
+    # the early copy takes the smaller pin capacitance of each port, as the min analysis of the block does
+    caps = dict(line.split() for line in Path(args.caps).read_text().splitlines() if line.strip())
+    changed = 0
+
+    def low_cap(match):
+        nonlocal changed
+        if match.group(2) not in caps:
+            # a port without a net has no load in either copy
+            if float(match.group(3)) != 0.0:
+                sys.exit(f"ERROR: no minimum capacitance for pin {match.group(2)}")
+            return match.group(0)
+        changed += 1
+        return f"{match.group(1)}{float(caps[match.group(2)]):.4f};"
+
+    early_lib = re.sub(r'(pin\("([^"]+)"\) \{\s*direction : \w+;\s*(?:clock : true;\s*)?capacitance : )([\d.]+);', low_cap, early_lib)
+    if changed == 0:
+        sys.exit("ERROR: no pin capacitance in the model")
+
     for path, text in ((args.out, late), (args.out_early, early_lib)):
         scratch = Path(f"{path}.part")
         scratch.write_text(text)
@@ -182,6 +200,7 @@ def main():
     step.add_argument("--slews", nargs="+", required=True)
     step.add_argument("--libs", nargs="+", required=True)
     step.add_argument("--early", required=True)
+    step.add_argument("--caps", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--out-early", required=True)
     step.set_defaults(run=merge)
