@@ -138,10 +138,12 @@ unit:
 	tests/unit/run.sh
 
 # figures of the integration notes, read from the hand-off views
+HANDOFF_FIGURES ?= build/handoff_figures.txt
+
 handoff-figures:
-	@mkdir -p build
-	$(PYTHON) flow/handoff_figures.py $(VIEWS_DIR) >build/handoff_figures.txt
-	cat build/handoff_figures.txt
+	@mkdir -p $(dir $(HANDOFF_FIGURES))
+	set -o pipefail; $(PYTHON) flow/handoff_figures.py $(VIEWS_DIR) | tee $(HANDOFF_FIGURES).new
+	mv $(HANDOFF_FIGURES).new $(HANDOFF_FIGURES)
 
 # port nets of the final layout against the pin capacitance of the SS view
 PORT_NETS_LIB ?= ipfb_func_slow.lib

@@ -1,5 +1,16 @@
 set tolerance 2.0
 
+# The views are written with the clock ports at 5 ps of transition, so the layout's clock trees are timed the
+# same way. The other inputs only start paths to the check arcs, which are judged from their own tables.
+set clock_transition 5.0
+set input_transition 5.0
+
+# sign-off derates, late and early, and those of the SRAM macros, which have a typical view only
+set cell_derates {0.95 1.05}
+set net_derates {0.95 1.05}
+set macro_derates {0.90 1.10}
+set macros {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+
 # one view per session
 # Each hand-off SDC holds one mode and the reference registers of one corner, and OpenSTA cannot take back an
 # input delay with a reference pin, so every view is checked in a session of its own.
@@ -14,6 +25,7 @@ if {![regexp {^(func|shift)_(slow|fast)$} $view -> mode corner]} {
 set corners [list $corner]
 set process [dict get {slow SS fast FF} $corner]
 set lib_name ipfb_$view.lib
+set early_name ipfb_${view}_early.lib
 set sdc_name ipfb_$view.sdc
 # the functional SS session of make views also writes the abstract
 set abstract [expr {$view eq "func_slow"}]
@@ -61,10 +73,11 @@ proc range_text {values} {
 # database, so none of them may be older than it.
 puts "Hand-off view ipfb_$view ($mode mode, $process) in $views against $final_db"
 puts [format "tolerance: insertion delay within %.1f ps of the layout, timed as the views are" $tolerance]
+puts [format "clock ports at %.0f ps and other inputs at %.0f ps of transition, outputs unloaded" $clock_transition $input_transition]
 puts ""
-puts [format "%-20s %12s %s" file bytes state]
+puts [format "%-24s %12s %s" file bytes state]
 set copies {}
-set written [list $lib_name $sdc_name]
+set written [list $lib_name $early_name $sdc_name]
 if {$abstract} {
   set copies {final.gds final.v final.spef}
   lappend written ipfb.lef
@@ -73,7 +86,7 @@ set present {}
 foreach name [concat $written $copies] {
   set path [file join $views $name]
   if {![file exists $path]} {
-    puts [format "%-20s %12s %s" $name - missing]
+    puts [format "%-24s %12s %s" $name - missing]
     fail "$name missing from $views"
     continue
   }
@@ -90,7 +103,7 @@ foreach name [concat $written $copies] {
   } elseif {[file mtime $path] < [file mtime $final_db]} {
     set state "older than the final database"
   }
-  puts [format "%-20s %12d %s" $name [file size $path] $state]
+  puts [format "%-24s %12d %s" $name [file size $path] $state]
   if {$state ne "ok"} {
     fail "$name: $state"
   }
@@ -564,12 +577,13 @@ if {"ipfb.lef" in $present} {
 
 # Liberty
 # Groups, simple and complex attributes are recognised line by line. Every arc keeps its pin, related pin, type
-# and tables. write_timing_model ends the cell's area without a semicolon and gives the supply pins as inputs, so
-# both are accepted.
+# and tables, and every table its template. write_timing_model ends the cell's area without a semicolon and
+# gives the supply pins as inputs, so both are accepted.
 proc read_liberty_view {path} {
   set library ""
   set cell ""
   set ports {}
+  set templates {}
   set stack {}
   set number 0
   set input [open $path]
@@ -580,17 +594,30 @@ proc read_liberty_view {path} {
       continue
     }
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> group argument]} {
+      set parent [lindex $stack end 0]
       lappend stack [list $group $argument]
       switch -- $group {
         library {set library $argument}
         cell {set cell $argument}
+        lu_table_template {
+          if {$parent ne "library"} {
+            unparsed $path $number $line
+          }
+          dict set templates $argument {}
+        }
         pin {
           set pin $argument
           dict set ports $pin direction ""
           dict set ports $pin clock false
+          dict set ports $pin capacitance ""
           dict set ports $pin arcs {}
         }
         timing {set arc {related ""}}
+        default {
+          if {$parent eq "timing"} {
+            dict set arc tables $group template $argument
+          }
+        }
       }
       continue
     }
@@ -609,23 +636,31 @@ proc read_liberty_view {path} {
     }
     set parent [lindex $stack end 0]
     if {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;?$} $text -> name value]} {
-      if {$parent eq "pin" && $name in {direction clock}} {
+      if {$parent eq "pin" && $name in {direction clock capacitance}} {
         dict set ports $pin $name $value
       } elseif {$parent eq "timing" && $name eq "related_pin"} {
         dict set arc related $value
       } elseif {$parent eq "timing" && $name eq "timing_type"} {
         dict set arc type $value
+      } elseif {$parent eq "lu_table_template" && [string match variable_* $name]} {
+        dict set templates [lindex $stack end 1] $name $value
       }
       continue
     }
     if {[regexp {^(\w+)\s*\((.*)\)\s*;$} $text -> name value]} {
-      if {$name in {index_1 values} && [lindex $stack end-1 0] eq "timing"} {
+      set table_level [expr {[lindex $stack end-1 0] eq "timing"}]
+      set template_level [expr {$parent eq "lu_table_template"}]
+      if {$name in {index_1 index_2 values} && ($table_level || $template_level)} {
         set numbers [split [string trim $value {"}] ,]
         if {[catch {lmap number_text $numbers {expr {double([string trim $number_text])}}} numbers]} {
           unparsed $path $number $line
           continue
         }
-        dict set arc tables [lindex $stack end 0] $name $numbers
+        if {$table_level} {
+          dict set arc tables $parent $name $numbers
+        } else {
+          dict set templates [lindex $stack end 1] $name $numbers
+        }
       }
       continue
     }
@@ -635,10 +670,75 @@ proc read_liberty_view {path} {
   if {[llength $stack]} {
     fail "[file tail $path] ends inside a group"
   }
+
+  # every table against its template
+  # Delay and transition tables run over the load at the output, check tables over the transition at the
+  # constrained pin. Any other axis, or a second one, is not judged by this check and fails.
+  set axes {
+    cell_rise total_output_net_capacitance cell_fall total_output_net_capacitance
+    rise_transition total_output_net_capacitance fall_transition total_output_net_capacitance
+    rise_constraint constrained_pin_transition fall_constraint constrained_pin_transition
+  }
+  dict for {pin port} $ports {
+    set checked {}
+    foreach arc [dict get $port arcs] {
+      if {[dict exists $arc tables]} {
+        dict for {name table} [dict get $arc tables] {
+          set template [dict get $table template]
+          set type [expr {[dict exists $arc type] ? [dict get $arc type] : "untyped"}]
+          set label "[file tail $path] pin $pin $type table ${name}($template)"
+          if {![dict exists $axes $name]} {
+            fail "$label is of a kind that the check does not judge"
+            continue
+          }
+          if {![dict exists $table values]} {
+            fail "$label has no values"
+            continue
+          }
+          if {[dict exists $table index_2]} {
+            fail "$label has a second axis"
+            continue
+          }
+          if {$template eq "scalar"} {
+            dict set table variable ""
+            if {[dict exists $table index_1] || [llength [dict get $table values]] != 1} {
+              fail "$label is a scalar with [llength [dict get $table values]] values"
+            }
+          } elseif {![dict exists $templates $template]} {
+            fail "$label names a template that the library does not define"
+            continue
+          } else {
+            set definition [dict get $templates $template]
+            set variable [expr {[dict exists $definition variable_1] ? [dict get $definition variable_1] : ""}]
+            if {[dict exists $definition variable_2] || [dict exists $definition index_2]} {
+              fail "$label has a template of two axes"
+              continue
+            }
+            if {$variable ne [dict get $axes $name]} {
+              fail "$label runs over '$variable', not [dict get $axes $name]"
+              continue
+            }
+            if {![dict exists $table index_1] && [dict exists $definition index_1]} {
+              dict set table index_1 [dict get $definition index_1]
+            }
+            if {![dict exists $table index_1] || [llength [dict get $table index_1]] != [llength [dict get $table values]]
+                || [llength [dict get $table values]] < 2} {
+              fail "$label has no axis that matches its values"
+              continue
+            }
+            dict set table variable $variable
+          }
+          dict set arc tables $name $table
+        }
+      }
+      lappend checked $arc
+    }
+    dict set ports $pin arcs $checked
+  }
   return [list $library $cell $ports]
 }
 
-# the table at one load, by linear interpolation inside its axis
+# the table at one load, by linear interpolation inside its axis and by extension of its first or last step
 proc table_at {table load} {
   set values [dict get $table values]
   if {![dict exists $table index_1]} {
@@ -657,35 +757,47 @@ proc table_at {table load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# the worst of rise and fall for the arcs of a pin of one type and related pin
-proc arc_value {ports pin type related tables {load 0.0}} {
+# A check table is judged at its largest value over the transition at the pin, so that no driver of the top
+# within the table's range meets a harder check.
+proc table_value {table load} {
+  if {[dict get $table variable] ne "constrained_pin_transition"} {
+    return [table_at $table $load]
+  }
+  return [tcl::mathfunc::max {*}[dict get $table values]]
+}
+
+# the worst of rise and fall for the arcs of a pin of one type and related pin, the latest unless side is min
+proc arc_value {ports pin type related tables {load 0.0} {side max}} {
   set found {}
   foreach arc [dict get $ports $pin arcs] {
-    if {[dict get $arc type] ne $type || [dict get $arc related] ne $related} {
+    if {![dict exists $arc type] || [dict get $arc type] ne $type || [dict get $arc related] ne $related} {
       continue
     }
     foreach name $tables {
-      if {[dict exists $arc tables $name]} {
-        lappend found [table_at [dict get $arc tables $name] $load]
+      if {[dict exists $arc tables $name variable]} {
+        lappend found [table_value [dict get $arc tables $name] $load]
       }
     }
   }
   if {![llength $found]} {
     return ""
   }
-  return [tcl::mathfunc::max {*}$found]
+  return [tcl::mathfunc::$side {*}$found]
 }
 
+# The late library is read by the top for setup and the early one, with read_liberty -min, for hold. Both
+# describe the same cell, so the early copy must have the late one's pins, arcs and check tables, a
+# clock-to-output that is nowhere later and a pin capacitance that is nowhere larger.
 set known_types {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}
 set liberty {}
-foreach corner $corners {
-  set name $lib_name
+set early_liberty {}
+foreach {name expected side} [list $lib_name ipfb_$view late $early_name ipfb_${view}_early early] {
   if {$name ni $present} {
     continue
   }
   lassign [read_liberty_view [file join $views $name]] library cell ports
-  if {$library ne "ipfb_$view" || $cell ne [$block getName]} {
-    fail "$name holds library '$library' and cell '$cell', not ipfb_$view and [$block getName]"
+  if {$library ne $expected || $cell ne [$block getName]} {
+    fail "$name holds library '$library' and cell '$cell', not $expected and [$block getName]"
   }
   foreach pin [dict keys $ports] {
     if {![dict exists $terminals $pin]} {
@@ -708,12 +820,141 @@ foreach corner $corners {
       fail "$name has no pin $pin"
     }
   }
-  dict set liberty $corner $ports
+  if {$side eq "late"} {
+    dict set liberty $corner $ports
+  } else {
+    dict set early_liberty $corner $ports
+  }
+}
+
+# arcs of a pin as {type related table axis} for the comparison of the two libraries
+proc arc_outline {port} {
+  set outline {}
+  foreach arc [dict get $port arcs] {
+    set type [expr {[dict exists $arc type] ? [dict get $arc type] : "-"}]
+    if {[dict exists $arc tables]} {
+      dict for {name table} [dict get $arc tables] {
+        set axis [expr {[dict exists $table index_1] ? [dict get $table index_1] : {}}]
+        lappend outline [list $type [dict get $arc related] $name $axis]
+      }
+    }
+  }
+  return [lsort $outline]
+}
+
+if {[dict exists $liberty $corner] && [dict exists $early_liberty $corner]} {
+  set late_ports [dict get $liberty $corner]
+  set early_ports [dict get $early_liberty $corner]
+  set outline_state ok
+  set later {}
+  set larger {}
+  set check_difference 0.0
+  set differing {}
+  set output_gap {}
+  foreach pin [lsort -dictionary [dict keys $late_ports]] {
+    if {![dict exists $early_ports $pin]} {
+      continue
+    }
+    set late_port [dict get $late_ports $pin]
+    set early_port [dict get $early_ports $pin]
+    if {[arc_outline $late_port] ne [arc_outline $early_port] || [dict get $late_port direction] ne [dict get $early_port direction]
+        || [dict get $late_port clock] ne [dict get $early_port clock]} {
+      fail "$early_name pin $pin differs from $lib_name in its direction, its arcs or their axes"
+      set outline_state FAIL
+      continue
+    }
+    set late_cap [dict get $late_port capacitance]
+    set early_cap [dict get $early_port capacitance]
+    if {![string is double -strict $late_cap] || ![string is double -strict $early_cap]} {
+      fail "$pin has no pin capacitance in $lib_name or $early_name"
+    } elseif {$early_cap > $late_cap + 1e-4} {
+      lappend larger $pin
+      fail [format "%s pin %s has %.4f fF, more than the late %.4f fF" $early_name $pin $early_cap $late_cap]
+    }
+
+    # tables side by side, in the order that both libraries list them
+    foreach late_arc [dict get $late_port arcs] early_arc [dict get $early_port arcs] {
+      if {![dict exists $late_arc tables]} {
+        continue
+      }
+      dict for {name table} [dict get $late_arc tables] {
+        if {![dict exists $early_arc tables $name values]} {
+          continue
+        }
+        set late_values [dict get $table values]
+        set early_values [dict get $early_arc tables $name values]
+        if {$name in {rise_constraint fall_constraint}} {
+          foreach late_value $late_values early_value $early_values {
+            set check_difference [expr {max($check_difference, abs($late_value - $early_value))}]
+            if {abs($late_value - $early_value) > 0.01} {
+              lappend differing $pin
+            }
+          }
+        } elseif {[dict get $late_arc type] eq "rising_edge" && $name in {cell_rise cell_fall}} {
+          foreach late_value $late_values early_value $early_values {
+            lappend output_gap [expr {$late_value - $early_value}]
+            if {$early_value > $late_value + 1e-4} {
+              lappend later $pin
+            }
+          }
+        }
+      }
+    }
+  }
+  set later [lsort -unique $later]
+  foreach pin $later {
+    fail "$early_name gives $pin a clock-to-output later than $lib_name at some load"
+  }
+  set differing [lsort -unique $differing]
+  foreach pin $differing {
+    fail "$early_name gives $pin other check tables than $lib_name"
+  }
+  puts ""
+  puts [format "%-34s %s" "early library against the late one" state]
+  puts [format "%-34s %s" "pins, arcs and axes" $outline_state]
+  puts [format "%-34s %s" "pin capacitance nowhere larger" [expr {[llength $larger] ? "FAIL ([llength $larger] pins)" : "ok"}]]
+  puts [format "%-34s %s" "clock-to-output nowhere later" [expr {[llength $later] ? "FAIL ([llength $later] pins)" : "ok"}]]
+  puts [format "%-34s %s ps over %d table points" "late less early clock-to-output" [range_text $output_gap] [llength $output_gap]]
+  puts [format "%-34s %s" "check tables equal" [expr {[llength $differing] ? "FAIL ([llength $differing] pins)" : "ok"}]]
+  puts [format "%-34s %.2f ps" "largest check table difference" $check_difference]
+}
+
+# where the check tables take their largest value
+if {[dict exists $liberty $corner]} {
+  set points {}
+  set range {}
+  dict for {pin port} [dict get $liberty $corner] {
+    foreach arc [dict get $port arcs] {
+      if {![dict exists $arc tables] || ![dict exists $arc type]} {
+        continue
+      }
+      dict for {name table} [dict get $arc tables] {
+        if {![dict exists $table variable] || [dict get $table variable] ne "constrained_pin_transition"} {
+          continue
+        }
+        set values [dict get $table values]
+        set axis [dict get $table index_1]
+        lappend range {*}$axis
+        set at [lindex $axis [lsearch -exact -real $values [tcl::mathfunc::max {*}$values]]]
+        dict incr points "[dict get $arc type] at [format %g $at] ps"
+      }
+    }
+  }
+  puts ""
+  if {[llength $range]} {
+    puts [format "check arcs judged at the largest value of their tables over %g to %g ps of transition at the pin:" \
+      [tcl::mathfunc::min {*}$range] [tcl::mathfunc::max {*}$range]]
+    foreach key [lsort [dict keys $points]] {
+      puts [format "  %-28s %5d tables" $key [dict get $points $key]]
+    }
+  } else {
+    puts "check arcs: no table over the transition at the pin"
+  }
 }
 
 # final layout
-# The layout is timed as the views are, at the view's corner with the hand-off SDC less its port drivers and
-# without derates, which the views leave to the top.
+# The layout is timed as the views are built, at the view's corner with the hand-off SDC less its port drivers
+# and with the sign-off derates, which the views carry so that the top sets none on the block.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 define_corners $corner
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -723,7 +964,7 @@ foreach vt {L R SL} {
     read_liberty -corner $corner [cell_liberty $group $vt $process]
   }
 }
-foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+foreach macro $macros {
   read_liberty -corner $corner $lib_dir/$macro.lib
 }
 if {$sdc_name in $present} {
@@ -732,6 +973,28 @@ if {$sdc_name in $present} {
   fail "the layout is timed without constraints, because $sdc_name is missing"
 }
 set_propagated_clock [all_clocks]
+
+unset_timing_derate
+lassign $cell_derates early late
+set_timing_derate -early $early -cell_delay
+set_timing_derate -late $late -cell_delay
+lassign $net_derates early late
+set_timing_derate -early $early -net_delay
+set_timing_derate -late $late -net_delay
+lassign $macro_derates early late
+foreach macro $macros {
+  set_timing_derate -early $early -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late $late -cell_delay [get_lib_cells */$macro]
+}
+
+# The views leave the outputs unloaded, so that the top adds its own load. Nothing has been timed yet, so the
+# parasitics read below are reduced with these loads and need no second reading.
+set_load 0 [all_outputs]
+set_input_transition $input_transition [all_inputs]
+set clock_ports [concat {*}[lmap definition [dict values $clocks] {lindex $definition 1}]]
+if {[llength $clock_ports]} {
+  set_input_transition $clock_transition [get_ports $clock_ports]
+}
 if {![file exists $spef]} {
   fail "no parasitics at $spef"
   set parasitics none
@@ -739,9 +1002,10 @@ if {![file exists $spef]} {
   read_spef -corner $corner $spef
   set parasitics "extracted ($spef)"
 }
-unset_timing_derate
 puts ""
 puts "Final layout timed at $process in $mode mode with parasitics $parasitics"
+puts [format "derates early/late: cells %s, nets %s, SRAM macros %s" [join $cell_derates /] [join $net_derates /] \
+  [join $macro_derates /]]
 
 # late or early arrival of one edge at a pin, launched by a rising clock edge, by corner and clock
 proc pin_arrivals {pin side edge} {
@@ -778,42 +1042,49 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 puts ""
-puts [format "%-9s %-5s %10s %10s %12s %12s %9s %s" clock corner "view min" "view max" "layout min" "layout max" "diff ps" state]
+puts [format "%-9s %-5s %-7s %10s %10s %12s %12s %9s %s" clock corner library "view min" "view max" "layout min" "layout max" \
+  "diff ps" state]
 dict for {clock definition} $clocks {
   set port [lindex $definition 1 0]
-  foreach corner $corners {
-    if {![dict exists $liberty $corner]} {
+  foreach side {late early} name [list $lib_name $early_name] libraries [list $liberty $early_liberty] {
+    if {![dict exists $libraries $corner]} {
       continue
     }
-    set ports [dict get $liberty $corner]
+    set ports [dict get $libraries $corner]
     if {![dict exists $ports $port] || ![dict get $ports $port clock]} {
-      fail "$lib_name does not mark $port as a clock"
+      fail "$name does not mark $port as a clock"
     }
     set view_min [arc_value $ports $port min_clock_tree_path "" cell_rise]
     set view_max [arc_value $ports $port max_clock_tree_path "" cell_rise]
     if {$view_min eq "" || $view_max eq "" || ![dict exists $latency $corner $clock max]} {
-      puts [format "%-9s %-5s %10s %10s %12s %12s %9s %s" $clock $corner - - - - - missing]
-      fail "no insertion delay for $clock at $corner in the view or the layout"
+      puts [format "%-9s %-5s %-7s %10s %10s %12s %12s %9s %s" $clock $corner $side - - - - - missing]
+      fail "no insertion delay for $clock at $corner in $name or the layout"
       continue
     }
     set layout_min [dict get $latency $corner $clock min]
     set layout_max [dict get $latency $corner $clock max]
     set difference [expr {max(abs($view_min - $layout_min), abs($view_max - $layout_max))}]
     set state [expr {$difference <= $tolerance ? "ok" : "FAIL"}]
-    puts [format "%-9s %-5s %10.1f %10.1f %12.1f %12.1f %9.1f %s" $clock $corner $view_min $view_max $layout_min $layout_max $difference $state]
+    puts [format "%-9s %-5s %-7s %10.1f %10.1f %12.1f %12.1f %9.1f %s" $clock $corner $side $view_min $view_max $layout_min \
+      $layout_max $difference $state]
     if {$state ne "ok"} {
-      fail [format "%s insertion delay at %s: view %.1f to %.1f ps, layout %.1f to %.1f ps" $clock $corner $view_min $view_max $layout_min $layout_max]
+      fail [format "%s insertion delay at %s in %s: view %.1f to %.1f ps, layout %.1f to %.1f ps" $clock $corner $name \
+        $view_min $view_max $layout_min $layout_max]
     }
   }
 }
 
 # port arcs against the budgets
 # Stream, APB and scan budgets count from the reference pin of the SDC, a register near the mean clock arrival,
-# so that pin's latency moves them. A port under a set_max_delay is held to that bound in place of the period,
-# with the clock's latest insertion delay added to its arc. An input's hold arc must fit below its minimum delay
-# less the hold uncertainty. write_timing_model leaves the output driver's delay into the block's own port net
-# out of the clock-to-output, so an output is judged by the later of the view's and the layout's figure, and
-# the difference is listed for every output.
+# so that pin's latency moves them. OpenSTA takes that latency from the same analysis as the data path, late
+# for setup and early for hold, at inputs and outputs alike, and so does the check. A port under a
+# set_max_delay is held to that bound in place of the period, with the clock's latest insertion delay added to
+# its arc. Setup arcs come from the late library and hold arcs from the early one, as the top reads them. An
+# input's hold arc must fit below its minimum delay less the hold uncertainty, and an output's early
+# clock-to-output plus its minimum delay must cover the reference latency and the hold uncertainty.
+# write_timing_model can leave the output driver's delay into the block's own port net out of the
+# clock-to-output, so an output's setup is judged by the later of the view's and the layout's figure and its
+# hold by the earlier one, and both differences are listed for every output.
 set interfaces {
   lane0 lane0_* lane1 lane1_* lane2 lane2_* lane3 lane3_*
   stream m_axis_* apb apb_* scan {scan_in* scan_out*} test {test_mode scan_en} reset {*rst_n* presetn}
@@ -844,7 +1115,6 @@ proc reference_latency {reference corner clock side} {
 }
 
 # every signal terminal other than a clock port carries a delay in the SDC
-set clock_ports [concat {*}[lmap definition [dict values $clocks] {lindex $definition 1}]]
 if {$sdc_name in $present} {
   dict for {name terminal} $terminals {
     lassign $terminal io_type sig_type
@@ -883,10 +1153,15 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
         lappend unreached $port
       }
     } else {
-      set layout_output [pin_arrivals $port_pin max rise]
-      foreach {key time} [pin_arrivals $port_pin max fall] {
-        if {![dict exists $layout_output $key] || $time > [dict get $layout_output $key]} {
-          dict set layout_output $key $time
+      # latest and earliest arrival at the unloaded port, over both edges
+      set layout_output {}
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          dict for {key time} [pin_arrivals $port_pin $side $edge] {
+            if {![dict exists $layout_output $key $side] || [tcl::mathfunc::$side $time [dict get $layout_output $key $side]] == $time} {
+              dict set layout_output $key $side $time
+            }
+          }
         }
       }
     }
@@ -898,15 +1173,21 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
       lassign [dict get $sides max] outside reference
       set clock_port [lindex [dict get $clocks $clock] 1 0]
       set limit [expr {[lindex [dict get $clocks $clock] 0] - [dict get $uncertainty $clock -setup]}]
+      set hold_limit [dict get $uncertainty $clock -hold]
       foreach corner $corners {
         if {![dict exists $liberty $corner]} {
           continue
         }
         set ports [dict get $liberty $corner]
-        set shift [reference_latency $reference $corner $clock max]
+        set early_ports {}
+        if {[dict exists $early_liberty $corner]} {
+          set early_ports [dict get $early_liberty $corner]
+        }
         set kind [expr {$direction eq "input" ? "setup" : "clock-to-output"}]
         set bound ""
+        set layout_value ""
         if {$direction eq "input"} {
+          set shift [reference_latency $reference $corner $clock max]
           set arc [arc_value $ports $port setup_rising $clock_port {rise_constraint fall_constraint}]
           if {$arc eq ""} {
             if {$reaches || ($mode eq "shift" && $scan_port)} {
@@ -920,20 +1201,21 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
             set used [expr {$used + [arc_value $ports $clock_port max_clock_tree_path "" cell_rise]}]
             set kind "setup, bounded"
           }
-          set layout_value ""
 
-          # hold, against the minimum delay from its own reference
-          set hold [arc_value $ports $port hold_rising $clock_port {rise_constraint fall_constraint}]
+          # hold, from the early library against the minimum delay from its own reference
+          set hold ""
+          if {[dict size $early_ports]} {
+            set hold [arc_value $early_ports $port hold_rising $clock_port {rise_constraint fall_constraint}]
+          }
           if {$hold eq ""} {
-            if {$reaches && ([string match lane* $port] || ($mode eq "shift" && $scan_port))} {
-              fail "$lib_name has no hold arc from $port to $clock_port, which the layout times"
+            if {[dict size $early_ports] && $reaches && ([string match lane* $port] || ($mode eq "shift" && $scan_port))} {
+              fail "$early_name has no hold arc from $port to $clock_port, which the layout times"
             }
           } elseif {![dict exists $sides min]} {
             fail "$sdc_name gives $port no minimum input delay on $clock"
           } else {
             lassign [dict get $sides min] inside early_reference
             set early [reference_latency $early_reference $corner $clock min]
-            set hold_limit [dict get $uncertainty $clock -hold]
             set hold_margin [expr {$inside + $early - $hold - $hold_limit}]
             if {$hold_margin < 0} {
               fail [format "%s hold at %s: arc %.1f ps against %.1f ps outside and %.1f ps of reference leaves %.1f ps" \
@@ -943,22 +1225,56 @@ foreach port [lsort -dictionary [dict keys $port_delays]] {
             dict lappend rows $key [list $port $hold $inside $early $hold_limit $hold_margin ""]
           }
         } else {
+          set shift [reference_latency $reference $corner $clock max]
           set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0.0}]
           set arc [arc_value $ports $port rising_edge $clock_port {cell_rise cell_fall} $load]
-          set layout_value ""
-          if {[dict exists $layout_output [list $corner $clock]]} {
-            set layout_value [dict get $layout_output [list $corner $clock]]
-          }
+          set arc_unloaded [arc_value $ports $port rising_edge $clock_port {cell_rise cell_fall} 0.0]
           if {$arc eq ""} {
             fail "$lib_name has no clock-to-output arc from $clock_port to $port"
             continue
           }
-          if {$layout_value eq ""} {
+          set key [list $corner $clock]
+          if {![dict exists $layout_output $key max]} {
             fail "the layout times no path from $clock to $port at $corner, which $lib_name has"
+            set shortfall 0.0
           } else {
-            dict set output_rows $port [list $clock $arc $layout_value]
+            set layout_value [dict get $layout_output $key max]
+            set shortfall [expr {max(0.0, $layout_value - $arc_unloaded)}]
+            dict set output_rows $port late [list $clock $arc_unloaded $layout_value]
           }
-          set used [expr {max($arc, $layout_value eq "" ? $arc : $layout_value) + $outside - $shift}]
+          set used [expr {$arc + $shortfall + $outside - $shift}]
+
+          # hold, from the early clock-to-output against the minimum delay
+          set early_arc ""
+          if {[dict size $early_ports]} {
+            set early_arc [arc_value $early_ports $port rising_edge $clock_port {cell_rise cell_fall} $load min]
+            set early_unloaded [arc_value $early_ports $port rising_edge $clock_port {cell_rise cell_fall} 0.0 min]
+            if {$early_arc eq ""} {
+              fail "$early_name has no clock-to-output arc from $clock_port to $port"
+            }
+          }
+          if {$early_arc ne "" && ![dict exists $sides min]} {
+            fail "$sdc_name gives $port no minimum output delay on $clock"
+          } elseif {$early_arc ne ""} {
+            lassign [dict get $sides min] inside early_reference
+            set early [reference_latency $early_reference $corner $clock min]
+            set excess 0.0
+            if {[dict exists $layout_output $key min]} {
+              set layout_early [dict get $layout_output $key min]
+              set excess [expr {max(0.0, $early_unloaded - $layout_early)}]
+              dict set output_rows $port early [list $clock $early_unloaded $layout_early]
+            } else {
+              fail "the layout times no early path from $clock to $port at $corner, which $early_name has"
+            }
+            set hold_margin [expr {$early_arc - $excess + $inside - $early - $hold_limit}]
+            if {$hold_margin < 0} {
+              fail [format "%s output hold at %s: arc %.1f ps and %.1f ps outside against %.1f ps of reference leave %.1f ps" \
+                $port $corner $early_arc $inside $early $hold_margin]
+            }
+            set layout_text [expr {[dict exists $output_rows $port early] ? [lindex [dict get $output_rows $port early] 2] : ""}]
+            set hold_key [list [interface_of $port] $direction $corner $clock "output hold"]
+            dict lappend rows $hold_key [list $port $early_arc $inside $early $hold_limit $hold_margin $layout_text]
+          }
         }
         set budget [expr {$bound ne "" ? $bound : $limit}]
         set margin [expr {$budget - $used}]
@@ -989,35 +1305,64 @@ foreach key [lsort -dictionary [dict keys $rows]] {
   puts [format "%-7s %-5s %-8s %-16s %5d %-16s %-16s %8s %-14s %8s %8.1f %s" $interface $corner $clock $kind [llength $entries] \
     [range_text $arcs] [range_text $layouts] [range_text $outsides] [range_text $shifts] [range_text $budgets] $worst $state]
 }
+puts "view ps: input checks at the largest value of their tables, clock-to-output at the SDC load from the late"
+puts "library for setup and from the early library for output hold; layout ps: arrival at the unloaded port"
+puts "limit: the setup budget, or the hold uncertainty for hold rows"
 if {[llength $unreached]} {
   puts "inputs that reach no timing endpoint, so have no arc: [join $unreached {, }]"
 }
 
 # clock-to-output of the view against the layout
-# A difference is listed and not judged, because the budget above already takes the later figure.
+# A difference is listed and not judged, because the budgets above already take the later figure for setup
+# and the earlier one for hold.
 puts ""
-puts [format "%-18s %-8s %10s %10s %14s %s" output clock "view ps" "layout ps" "view - layout" state]
+puts "clock-to-output at 0 fF (view tables extended below their first load) against the unloaded layout"
+puts [format "%-18s %-8s %9s %9s %9s %9s %9s %9s %s" output clock "late" "layout" "diff" "early" "layout" "diff" state]
 set early_outputs {}
+set late_outputs {}
 set largest_difference 0.0
 set largest_port "-"
+set largest_early 0.0
+set largest_early_port "-"
 foreach port [lsort -dictionary [dict keys $output_rows]] {
-  lassign [dict get $output_rows $port] clock arc layout_value
-  set difference [expr {$arc - $layout_value}]
+  set late_text [list - - -]
+  set early_text [list - - -]
   set state ok
-  if {$difference < -$tolerance} {
-    set state "view early"
-    lappend early_outputs $port
-  } elseif {$difference > $tolerance} {
-    set state "view late"
+  set clock "-"
+  if {[dict exists $output_rows $port late]} {
+    lassign [dict get $output_rows $port late] clock arc layout_value
+    set difference [expr {$arc - $layout_value}]
+    set late_text [list [format %.1f $arc] [format %.1f $layout_value] [format %.1f $difference]]
+    if {$difference < -$tolerance} {
+      set state "view early"
+      lappend early_outputs $port
+    } elseif {$difference > $tolerance} {
+      set state "view late"
+    }
+    if {abs($difference) > abs($largest_difference)} {
+      set largest_difference $difference
+      set largest_port $port
+    }
   }
-  if {abs($difference) > abs($largest_difference)} {
-    set largest_difference $difference
-    set largest_port $port
+  if {[dict exists $output_rows $port early]} {
+    lassign [dict get $output_rows $port early] clock arc layout_value
+    set difference [expr {$arc - $layout_value}]
+    set early_text [list [format %.1f $arc] [format %.1f $layout_value] [format %.1f $difference]]
+    if {$difference > $tolerance} {
+      lappend late_outputs $port
+      set state [expr {$state eq "ok" ? "early view late" : "$state, early view late"}]
+    }
+    if {abs($difference) > abs($largest_early)} {
+      set largest_early $difference
+      set largest_early_port $port
+    }
   }
-  puts [format "%-18s %-8s %10.1f %10.1f %14.1f %s" $port $clock $arc $layout_value $difference $state]
+  puts [format "%-18s %-8s %9s %9s %9s %9s %9s %9s %s" $port $clock {*}$late_text {*}$early_text $state]
 }
-puts [format "%d of %d outputs: view earlier than the layout by more than %.1f ps, largest difference %.1f ps (%s)" \
+puts [format "%d of %d outputs: late view earlier than the layout by more than %.1f ps, largest difference %.1f ps (%s)" \
   [llength $early_outputs] [dict size $output_rows] $tolerance $largest_difference $largest_port]
+puts [format "%d of %d outputs: early view later than the layout by more than %.1f ps, largest difference %.1f ps (%s)" \
+  [llength $late_outputs] [dict size $output_rows] $tolerance $largest_early $largest_early_port]
 
 puts ""
 if {[llength $failures]} {
@@ -1027,4 +1372,4 @@ if {[llength $failures]} {
   puts "VIEWS FAIL: [llength $failures] items (ipfb_$view)"
   exit 1
 }
-puts "VIEWS PASS: ipfb_$view fits every budget of its SDC, its insertion delay is within $tolerance ps[expr {$abstract ? " and the LEF matches the final database" : ""}]"
+puts "VIEWS PASS: ipfb_$view and its early library fit every budget of its SDC, their insertion delay is within $tolerance ps[expr {$abstract ? " and the LEF matches the final database" : ""}]"

@@ -814,14 +814,12 @@ Known limits
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views into build/ipfb/views. Those of run r5 were
-built from its final layout, one session a corner. Their read-back against the layout
-(``make check-views``) passed. The abstract matches the final database, every Liberty
-arc fits its budget and the insertion delay of the views is within 2.0 ps of the
-layout (runs/r5/views.txt).
+``make views`` writes the hand-off views into build/ipfb/views, one OpenROAD session
+for each mode and corner, each with only its own corner loaded.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - View
      - File
@@ -829,13 +827,37 @@ layout (runs/r5/views.txt).
      - final.gds
    * - Abstract LEF
      - ipfb.lef
-   * - Liberty at SS
-     - ipfb_slow.lib
-   * - Liberty at FF
-     - ipfb_fast.lib
+   * - Liberty, late and early, for each mode and corner
+     - ipfb_<mode>_<corner>.lib and ipfb_<mode>_<corner>_early.lib, mode func or shift,
+       corner slow (SS) or fast (FF)
+   * - SDC for each mode and corner
+     - ipfb_<mode>_<corner>.sdc
    * - Netlist
      - final.v
    * - SPEF
      - final.spef
-   * - SDC
-     - ipfb.sdc
+
+The chip times the block in functional mode from the func views and in shift mode
+from the shift views, at SS from the slow views and at FF from the fast ones. In
+each session it reads ipfb_<mode>_<corner>.lib, then ipfb_<mode>_<corner>_early.lib
+with ``read_liberty -min``, and sets no derate on the ipfb cell, because the views
+carry the block's own derates (5% on cells and wires, 10% on the SRAM macros). The
+late library holds the setup checks and the latest clock-to-output, the early one
+the same checks and the earliest clock-to-output for hold. Both give the clock tree
+paths of the block. The checks are tables over the transition at the pin, built from
+5 to 80 ps, and the clock pins were characterized at 5 ps.
+
+The shift views hold test_mode and scan_en at 1, as sign-off does, so every clock
+gate is open and the scan ports carry their arcs: scan_in setup and hold to its
+chain's clock, and clock-to-output from that clock to scan_out. The functional views
+hold both pins at 0. The cell libraries of the kit give the clock gate's falling arc
+a condition on ENA and SE that disables its rising arc once SE is held at 1, which
+would leave the core_clk domain untimed in shift mode. The views, the view check and
+the top check read copies of the kit's sequential libraries without that condition,
+as sign-off does, and a chip that times the block flat in shift mode must do the same.
+
+Each SDC is the block's constraints in sign-off's form for one mode, with the
+reference register of each port budget chosen at its own corner. The lane inputs
+carry 2.9 ns maximum and 0.3 ns minimum from their rx_clk pin in functional mode.
+The SDCs describe the budgets that the block was built to. A chip timed with the
+Liberty views needs none of them, because its own registers replace the budgets.

@@ -162,19 +162,44 @@ def liberty_pins(text):
     return pins
 
 
-def arcs(body):
+def templates(text):
+    found = {}
+    for match in re.finditer(r"\blu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+        variables = re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", match.group(2))
+        if len(variables) != 1:
+            fail(f"template {match.group(1)} has {len(variables)} variables")
+        found[match.group(1)] = variables[0][1]
+    return found
+
+
+AXES = {
+    "cell_rise": "total_output_net_capacitance",
+    "cell_fall": "total_output_net_capacitance",
+    "rise_constraint": "constrained_pin_transition",
+    "fall_constraint": "constrained_pin_transition",
+}
+
+
+def arcs(body, axes):
     found = []
     for chunk in body.split("timing()")[1:]:
         kind = re.search(r"timing_type\s*:\s*(\w+)", chunk)
         related = re.search(r'related_pin\s*:\s*"([^"]+)"', chunk)
         tables = {}
-        for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{([^}]*)\}", chunk):
-            index = re.search(r'index_1\("([^"]+)"\)', table.group(2))
-            values = re.search(r'values\("([^"]+)"\)', table.group(2))
-            tables[table.group(1)] = (
+        for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", chunk):
+            name, template = table.group(1), table.group(2)
+            if template != "scalar" and axes.get(template) != AXES[name]:
+                fail(f"{name} table over template {template}, which does not run over {AXES[name]}")
+            index = re.search(r'index_1\("([^"]+)"\)', table.group(3))
+            values = re.search(r'values\("([^"]+)"\)', table.group(3))
+            if values is None or "index_2" in table.group(3):
+                fail(f"{name} table of {template} is not a table of one axis")
+            tables[name] = (
                 [float(value) for value in index.group(1).split(",")] if index else None,
                 [float(value) for value in values.group(1).split(",")],
             )
+            if tables[name][0] is not None and len(tables[name][0]) != len(tables[name][1]):
+                fail(f"{name} table of {template} has {len(tables[name][1])} values on an axis of {len(tables[name][0])}")
         if kind:
             found.append((kind.group(1), related.group(1) if related else None, tables))
     return found
@@ -189,41 +214,63 @@ def at_load(table, load):
     return values[position - 1] + (load - low) / (high - low) * (values[position] - values[position - 1])
 
 
-def report_liberty(path):
+# a check table at its largest value over the transition at the pin, as the view check judges it
+def check_value(table):
+    return max(table[1])
+
+
+def read_view(path):
     text = path.read_text()
     pins = liberty_pins(text)
     if not pins:
         fail(f"no pin in {path}")
-    print(f"{path.name}")
+    axes = templates(text)
+    return {name: arcs(body, axes) for name, body in pins.items()}
+
+
+def report_liberty(late_path, early_path):
+    late = read_view(late_path)
+    early = read_view(early_path)
+    if set(late) != set(early):
+        fail(f"{early_path.name} and {late_path.name} have other pins")
+    print(f"{late_path.name} with {early_path.name}")
 
     # clock insertion
-    for name, body in sorted(pins.items()):
-        tree = {kind: tables for kind, _, tables in arcs(body) if kind.endswith("clock_tree_path")}
+    for name, found in sorted(late.items()):
+        tree = {kind: tables for kind, _, tables in found if kind.endswith("clock_tree_path")}
         if tree:
             low = tree["min_clock_tree_path"]["cell_rise"][1][0]
             high = tree["max_clock_tree_path"]["cell_rise"][1][0]
             print(f"  clock {name:10} insertion rise {low:7.1f} to {high:7.1f} ps")
 
     # ports by group
+    # Setup and the latest clock-to-output come from the late library, hold and the earliest clock-to-output
+    # from the early one, as the top reads them.
     summary = {}
     unclocked = {}
-    for name, body in pins.items():
+    for name in late:
         group = group_of(name)
         if group is None or group.endswith("clocks") or name in ("core_clk", "pclk"):
             continue
-        found = arcs(body)
-        if not found:
+        if not late[name]:
             unclocked.setdefault(group, []).append(name)
-        for kind, related, tables in found:
+        rows = []
+        for kind, related, tables in late[name]:
             if kind == "rising_edge":
                 value = max(at_load(tables["cell_rise"], PORT_LOAD_FF), at_load(tables["cell_fall"], PORT_LOAD_FF))
-                row = ("clock to output", related)
-            elif kind in ("setup_rising", "hold_rising", "recovery_rising", "removal_rising"):
-                value = max(tables["rise_constraint"][1][0], tables["fall_constraint"][1][0])
-                row = (kind.replace("_rising", ""), related)
-            else:
-                continue
-            summary.setdefault((group,) + row, []).append(value)
+                rows.append(("clock to output", related, value))
+            elif kind in ("setup_rising", "recovery_rising"):
+                value = max(check_value(tables["rise_constraint"]), check_value(tables["fall_constraint"]))
+                rows.append((kind.replace("_rising", ""), related, value))
+        for kind, related, tables in early[name]:
+            if kind == "rising_edge":
+                value = min(at_load(tables["cell_rise"], PORT_LOAD_FF), at_load(tables["cell_fall"], PORT_LOAD_FF))
+                rows.append(("early output", related, value))
+            elif kind in ("hold_rising", "removal_rising"):
+                value = max(check_value(tables["rise_constraint"]), check_value(tables["fall_constraint"]))
+                rows.append((kind.replace("_rising", ""), related, value))
+        for kind, related, value in rows:
+            summary.setdefault((group, kind, related), []).append(value)
     for (group, kind, related), values in sorted(summary.items()):
         print(f"  {group:22} {kind:16} {related:9} {min(values):7.1f} to {max(values):7.1f} ps ({len(values)} pins)")
     for group, names in sorted(unclocked.items()):
@@ -241,17 +288,20 @@ def main():
     arguments = parser.parse_args()
 
     lef = arguments.views / "ipfb.lef"
-    libs = [arguments.views / f"ipfb_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast")]
-    for path in [lef] + libs:
+    names = [f"ipfb_{mode}_{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")]
+    libs = [(arguments.views / f"{name}.lib", arguments.views / f"{name}_early.lib") for name in names]
+    for path in [lef] + [path for pair in libs for path in pair]:
         if not path.is_file():
             fail(f"missing {path}")
 
     print("written by flow/handoff_figures.py (make handoff-figures)")
-    print(f"hand-off figures from {arguments.views}, outputs at {PORT_LOAD_FF} fF, inputs driven ideally")
+    print(f"hand-off figures from {arguments.views}, outputs at {PORT_LOAD_FF} fF")
+    print("setup and latest clock-to-output from the late libraries, hold and earliest clock-to-output from the early ones")
+    print("check arcs at the largest value of their tables over the transition at the pin")
     print()
     report_lef(lef)
-    for path in libs:
-        report_liberty(path)
+    for late, early in libs:
+        report_liberty(late, early)
 
 
 if __name__ == "__main__":
