@@ -791,24 +791,9 @@ Known limits
 - The final layout of run r5 fills 52.9% of its core against the 54% that the outline
   was sized for (runs/r5/floorplan_final.txt). A core of about 538 rows would come
   nearer and was not built.
-- At SS the maximum clock tree paths of the run r5 Liberty views end 20.0 ps (pclk)
-  to 37.8 ps (rx_clk2) before the latest register arrivals of
-  runs/r5/clock_tree.txt. The clock tree check times every input through the
-  BUFx2_ASAP7_75t_R driver of the SDC, as sign-off does, and the views are written
-  without it. Timed on run r5's final layout with the SDC of the views, the latest
-  registers arrive 35.6 ps (rx_clk2), 17.6 ps (pclk) and 21.0 ps (core_clk) earlier
-  than with the driver, so the driver's delay into the clock port net makes up most of
-  the gap. The views of run r3 still carried the driver, and there the gap was 3.0 to
-  3.3 ps. The chip's own clock driver takes the place of the SDC's.
-- The hand-off SDC names the reference register of each port budget as chosen at SS,
-  and states it for every corner. Sign-off chooses it again at each corner, nearest
-  that corner's mean arrival, so at FF a budget read from the hand-off SDC counts from
-  that register's FF arrival and not from the FF mean. The difference was not
-  measured.
 - Only scan shift has been simulated. No capture pattern has been run.
 - Power activity comes from simulations without cell delays, so glitch power is left
   out.
-- No top has read the views yet.
 
 
 Hand-off views
@@ -861,3 +846,68 @@ reference register of each port budget chosen at its own corner. The lane inputs
 carry 2.9 ns maximum and 0.3 ns minimum from their rx_clk pin in functional mode.
 The SDCs describe the budgets that the block was built to. A chip timed with the
 Liberty views needs none of them, because its own registers replace the budgets.
+
+The views were checked in two ways on run r6. ``make check-views`` reads each view
+and SDC back against the final layout, timed as the views are built, and passed in
+all four sessions (runs/r6/views.txt). The insertion delay of every clock in the
+late and the early view is within 2 ps of the layout. ``make check-top`` routes a
+small top around the abstract, with a register of the top beside every signal pin,
+and times it from the views and flat, with the final netlist and SPEF in place of the
+views (runs/r6/top.txt). The top routed with no violation. The table gives abstract
+less flat slack per interface, at the top's registers and at the block's own checks.
+A positive figure means the view is optimistic. The shift mode gives the same
+differences as the functional mode.
+
+.. list-table:: Abstract less flat slack per interface, run r6 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - lane inputs
+     - +0.4 to +0.6
+     - -0.7 to -0.5
+     - +0.4 to +0.5
+     - -0.6 to -0.4
+   * - m_axis_tready
+     - -0.5 to -0.5
+     - -0.8 to -0.8
+     - -0.2 to -0.2
+     - -0.5 to -0.5
+   * - stream outputs
+     - -0.7 to -0.4
+     - +0.1 to +0.3
+     - -0.3 to -0.2
+     - -0.1 to +0.1
+   * - APB inputs
+     - -0.5 to +0.5
+     - -0.8 to -0.5
+     - +0.2 to +0.4
+     - -0.5 to -0.3
+   * - APB outputs
+     - -0.6 to -0.4
+     - +0.4 to +0.6
+     - -0.3 to -0.3
+     - +0.3 to +0.4
+   * - scan_in
+     - -0.5 to +0.4
+     - -0.9 to -0.5
+     - -0.5 to +0.3
+     - -0.8 to -0.3
+   * - scan_out
+     - -0.7 to -0.4
+     - -0.1 to +0.5
+     - -0.4 to -0.1
+     - -0.1 to +0.3
+   * - raw resets
+     - +0.1 to +0.5
+     - -
+     - +0.2 to +0.5
+     - -
+
+The target is at most 2 ps optimistic and at most 10 ps pessimistic. The absolute
+slacks of that top mean nothing for the chip, because each of its clocks is one
+buffer with no tree, so its registers see clock edges of several hundred
+picoseconds.

@@ -976,8 +976,12 @@ on the net.
      - 0.95
      - 3.62
 
-An output's pin capacitance in the view is the wire of its port net, which the
-chip's load adds to, and an input's is that wire with its buffer's input. The
+With the buffers at the pins (run r6, runs/r6/port_nets.txt) every port net but
+core_clk's reaches at most 4.4 um and carries at most 0.49 fF of wire. core_clk's
+reaches 9.4 um and 1.19 fF, to its root gate and the first buffer of the ungated
+branch beside it. An output's pin capacitance in the view is the wire of its port
+net, which the chip's load adds to, and an input's is that wire with its buffer's
+input. The
 outputs therefore carry the error, and the inputs are short already. Each lane
 clock and pclk likewise enters through a BUFx16f_ASAP7_75t_SL fixed at its pin,
 which drives the tree root and, for a lane, its SRAM clock buffer, so that the
