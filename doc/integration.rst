@@ -10,14 +10,15 @@ with eight coarse channels (``CHANNELS`` = 8), which stitch a band of 100 MHz.
 Behaviour at the ports is given in the *Opunake-IPFB interface specification*, and
 sizes, clocking and floorplan in the *Opunake-IPFB design specification*.
 
-These notes describe release 1.0, built by run r5. Run r5 built commit fcc27ad from
-a clean checkout, and the figures come from its final layout, its hand-off views, its
-sign-off run and its own checks. The sign-off run passed (runs/r5/signoff.txt). Each
-table names the run it comes from. The placement, clock tree, routing and ECO
-reports of run r5 and its hand-off figures are the same as those of run r4.
-``make handoff-figures`` reads the outline, pins and Liberty figures from a set of
-views, and runs/r5/handoff_figures.txt holds them for run r5.
-
+These notes describe release 1.1, built by run r6. Run r6 built commit 660926c from
+a clean checkout, with its views and own checks at commit cbb4afe, and the figures
+come from its final layout, its hand-off views, its sign-off run and its own checks.
+The sign-off run passed (runs/r6/signoff.txt). Each table names the run it comes
+from. Release 1.1 places every port buffer at its pin and writes the Liberty views
+with the block's derates for each mode and corner. Tables that still name run r5
+(release 1.0) were not measured again on run r6. ``make handoff-figures`` reads the
+outline, pins and Liberty figures from a set of views, and runs/r6/handoff_figures.txt
+holds them for run r6.
 
 Clocks
 ======
@@ -59,11 +60,11 @@ Insertion delay
 Each domain has its own tree inside the block, held to 80 ps of skew and 350 ps of
 insertion delay. The table gives, for the rising edge at the register clock pins,
 the earliest and latest arrival after the clock pin with the 5% late derate
-(runs/r5/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
+(runs/r6/clock_tree.txt), and the mean arrival as sign-off takes it, midway between
 the early and late latency of each register and averaged over the domain. The mean
 can therefore lie below the earliest late arrival.
 
-.. list-table:: Register clock arrival after the clock pin, run r5 (ps)
+.. list-table:: Register clock arrival after the clock pin, run r6 (ps)
    :header-rows: 1
 
    * - Clock
@@ -74,60 +75,63 @@ can therefore lie below the earliest late arrival.
      - FF latest
      - FF mean
    * - core_clk
-     - 203.1
-     - 263.7
-     - 218.9
-     - 128.2
-     - 186.6
-     - 154.6
+     - 222.0
+     - 267.1
+     - 220.1
+     - 142.3
+     - 190.0
+     - 154.7
    * - rx_clk0
-     - 73.8
-     - 78.2
-     - 69.9
-     - 43.0
-     - 47.2
-     - 42.1
-   * - rx_clk1
-     - 76.5
-     - 79.0
-     - 71.2
-     - 45.5
-     - 47.7
-     - 43.2
-   * - rx_clk2
+     - 76.8
      - 80.2
-     - 82.6
-     - 74.6
-     - 46.5
-     - 48.8
-     - 44.0
-   * - rx_clk3
-     - 76.1
+     - 71.9
+     - 50.1
+     - 53.4
+     - 47.9
+   * - rx_clk1
+     - 77.1
+     - 79.5
+     - 71.8
+     - 50.8
+     - 52.8
+     - 48.0
+   * - rx_clk2
+     - 76.5
      - 79.4
-     - 71.3
-     - 43.5
-     - 46.5
-     - 41.5
+     - 71.6
+     - 49.9
+     - 52.5
+     - 47.5
+   * - rx_clk3
+     - 72.1
+     - 74.0
+     - 67.2
+     - 45.9
+     - 47.2
+     - 43.3
    * - pclk
-     - 62.4
-     - 66.7
-     - 58.6
-     - 38.5
-     - 42.7
-     - 37.4
+     - 76.8
+     - 81.8
+     - 72.0
+     - 48.5
+     - 53.6
+     - 46.8
 
 The SRAM clock pins are outside the skew target, but each SRAM clock buffer is fed
 two tree levels above the leaf net of its nearest flop, so the SRAMs are clocked
-close to the registers. On core_clk they arrive 219.3 to 242.1 ps after the pin at SS
-and 149.7 to 169.1 ps at FF, that is from 19.9 ps before to 2.9 ps after the register
-mean of runs/r5/clock_tree.txt at SS and from 18.4 ps before to 1.0 ps after it at
-FF. On run r3 the buffers hung on the leaf nets, and the SRAMs were clocked 33.4 to
-54.2 ps after that mean at SS. The write clocks of the lane buffers arrive 76.1 to
-82.7 ps after rx_clk<n> at SS and 40.2 to 43.5 ps at FF, from 1.2 ps before to 3.8 ps
-after the mean of their domain at SS and 1.9 to 6.4 ps before it at FF. The Liberty
-views give the clock tree paths below.
+close to the registers. On run r6 they arrive on core_clk 217.9 to 245.8 ps after
+the pin at SS and 147.5 to 171.3 ps at FF, that is from 22.5 ps before to 5.5 ps
+after the register mean of runs/r6/clock_tree.txt at SS and from 20.6 ps before to
+3.2 ps after it at FF. On run r3 the buffers hung on the leaf nets, and the SRAMs
+were clocked 33.4 to 54.2 ps after that mean at SS. The write clocks of the lane
+buffers arrive 73.9 to 75.4 ps after rx_clk<n> at SS and 44.5 to 45.8 ps at FF, from
+4.8 ps before to 1.7 ps after the mean of their domain at SS and 7.4 to 1.4 ps before
+it at FF. The lane clocks and pclk now enter through a buffer at the pin. Against
+run r5 the latest register arrival of pclk rose from 66.7 to 81.8 ps at SS, and those
+of the lane clocks moved by -5.4 to +2.0 ps. The Liberty views give the clock tree
+paths below.
 
-.. list-table:: Clock tree paths of the Liberty views, run r5 (ps, rising edge)
+.. list-table:: Clock tree paths of the functional Liberty views, run r6 (ps, rising edge)
    :header-rows: 1
 
    * - Clock
@@ -136,40 +140,44 @@ views give the clock tree paths below.
      - FF minimum
      - FF maximum
    * - core_clk
-     - 167.1
-     - 231.1
-     - 109.1
-     - 169.2
+     - 168.6
+     - 246.0
+     - 116.8
+     - 181.8
    * - rx_clk0
-     - 37.4
-     - 43.8
-     - 26.4
-     - 31.8
+     - 53.8
+     - 66.1
+     - 38.0
+     - 47.1
    * - rx_clk1
-     - 39.7
-     - 44.8
-     - 28.9
-     - 32.9
+     - 54.0
+     - 65.4
+     - 38.4
+     - 46.5
    * - rx_clk2
-     - 40.0
-     - 44.8
-     - 28.9
-     - 32.7
+     - 53.7
+     - 65.3
+     - 37.9
+     - 46.3
    * - rx_clk3
-     - 36.7
-     - 42.0
-     - 26.2
-     - 30.3
+     - 50.2
+     - 59.9
+     - 34.5
+     - 41.0
    * - pclk
-     - 39.8
-     - 46.7
-     - 27.3
-     - 32.9
+     - 53.3
+     - 67.3
+     - 36.3
+     - 47.2
+
+The views carry the block's derates, so their clock tree paths run from the earliest
+arrival with the 5% early derate to the latest with the 5% late derate, and the
+early and late libraries give the same paths.
 
 The stream and APB budgets below count from the mean register arrival. They hold as
 stated when the chip's tree brings the edge to the registers outside the block at
 the block's mean register arrival, that is, to the block's clock pin earlier by the
-mean insertion delay (for core_clk 219 ps at SS and 155 ps at FF on run r5). A chip
+mean insertion delay (for core_clk 220 ps at SS and 155 ps at FF on run r6). A chip
 timed with the Liberty views accounts for any other balance itself.
 
 
@@ -214,7 +222,7 @@ The lane budgets count from the pin, because the lane PHY launches its word from
 rx_clk<n> itself. Every other budget counts from the mean register arrival of its
 clock, which sign-off places at a register clock pin near the mean of the domain, so
 the block's insertion delay is not part of the block's share. Seen from the core_clk
-pin with run r5's mean arrival, a stream output must be valid 219 + 570 = 789 ps
+pin with run r6's mean arrival, a stream output must be valid 220 + 570 = 790 ps
 after the edge at SS. Where no minimum delay is given it is zero. In shift mode every
 port is held to at most 4 ns of input and output delay, counted from the mean
 arrival. Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with
@@ -222,10 +230,11 @@ arrival. Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded w
 no hold check, and test_mode and scan_en are constant in each mode.
 
 The Liberty views time each port from its clock pin. The table gives their arcs with
-the outputs at 4 fF. The views drive the inputs ideally, so the chip's own driver
-adds its delay.
+the outputs at 4 fF, and each check at the largest value of its table over 5 to 80 ps
+of transition at the pin. The derates are included, and the chip's own driver adds
+its delay.
 
-.. list-table:: Liberty arcs from the clock pin, run r5 (ps)
+.. list-table:: Liberty arcs from the clock pin, functional views of run r6 (ps)
    :header-rows: 1
 
    * - Ports
@@ -234,79 +243,85 @@ adds its delay.
      - FF
    * - lane<n> inputs
      - setup to rx_clk<n>
-     - 51 to 106
-     - 16 to 42
+     - 62 to 119
+     - 23 to 53
    * - lane<n> inputs
      - hold to rx_clk<n>
-     - -54 to -14
-     - -13 to 4
+     - -30 to 0
+     - -1 to 16
    * - stream outputs
-     - core_clk to output
-     - 334 to 464
-     - 216 to 274
+     - core_clk to output, late
+     - 350 to 463
+     - 229 to 287
+   * - stream outputs
+     - core_clk to output, early
+     - 294 to 391
+     - 194 to 242
    * - m_axis_tready
      - setup to core_clk
-     - 173
-     - 56
+     - 237
+     - 84
    * - m_axis_tready
      - hold to core_clk
-     - 82
-     - 84
+     - 112
+     - 104
    * - APB inputs
      - setup to pclk
-     - 52 to 407
-     - 16 to 198
+     - 66 to 414
+     - 26 to 200
    * - APB inputs
      - hold to pclk
-     - -47 to -23
-     - -11 to 2
+     - -29 to -4
+     - 1 to 15
    * - APB outputs
-     - pclk to output
-     - 161 to 188
-     - 89 to 103
+     - pclk to output, late
+     - 173 to 225
+     - 100 to 124
+   * - APB outputs
+     - pclk to output, early
+     - 148 to 188
+     - 86 to 106
 
-On run r5 m_axis_tvalid is the slowest stream output, at 464 ps at SS with 4 fF.
-The later of its rise and fall runs from 457 ps at 1.44 fF to 680 ps at 92 fF in the
-load table of the SS view. Against the 789 ps that the budget allows from the pin,
-that leaves about 325 ps. Sign-off, which times the path with the drivers of the SDC
-and its own extraction, found 312.2 ps on it. The reset pins carry a setup arc to
+On run r6 the slowest stream output reaches its pin 463 ps after the clock pin at SS
+with 4 fF. Against the 790 ps that the budget allows from the pin, that leaves about
+327 ps, and sign-off, which times the path with the drivers of the SDC and its own
+extraction, found 327.2 ps. The reset pins carry a setup arc to
 their clock only because the constraints tie each raw reset to its clock. They need
 no timing against it.
 
-.. list-table:: Worst slack per interface at sign-off, functional mode, run r5 (ps)
+.. list-table:: Worst slack per interface at sign-off, functional mode, run r6 (ps)
    :header-rows: 1
 
    * - Interface
      - Setup at SS
      - Hold at FF
    * - lanes
-     - 3,204.7
-     - 272.8
+     - 3,205.9
+     - 268.6
    * - stream outputs
-     - 312.2
-     - 47.7
+     - 327.2
+     - 49.2
    * - m_axis_tready
-     - 30.4
-     - 33.3
+     - 21.7
+     - 20.4
    * - APB inputs
-     - 3,712.6
-     - 12.8
+     - 3,729.6
+     - 12.9
    * - APB outputs
-     - 4,551.7
-     - 37.9
+     - 4,538.9
+     - 37.5
    * - scan_in, scan_out
-     - 218.5
-     - 9.0
+     - 220.2
+     - 11.0
    * - raw resets, against the bound of 1,000 ps
-     - 946.2
+     - 949.4
      - not checked
 
 The table takes, for each interface, the worst of the endpoint slacks that sign-off
-lists on paths from or to its ports. Run r5's worst slack over all paths is +15.2 ps
-of setup at SS, inside the core, and +8.0 ps of hold at FF (runs/signoff.csv, as run
-r5 recorded it). m_axis_tready leaves only 30.4 ps at SS, so the sink has no time to
-give beyond its 500 ps. Hold is worst at FF on every interface.
-
+lists on paths from or to its ports. Run r6's worst slack over all paths is +19.5 ps
+of setup at SS, inside the core, and +4.6 ps of hold at FF (runs/signoff.csv, as run
+r6 recorded it). m_axis_tready leaves only 21.7 ps at SS (30.4 ps on run r5), so the
+sink has no time to give beyond its 500 ps. Hold is worst at FF on every interface.
 
 Resets
 ======
@@ -785,12 +800,21 @@ Known limits
 - The SRAM macros have a typical timing view only, so their timing carries a 10%
   derate. Every figure that rests on them is an estimate: the SRAM paths of the
   Liberty views, the hold margin at SRAM inputs, the SRAM power and the static drop.
-  On run r5 the worst hold slack, 8.0 ps at FF, is at a corner-turn SRAM input
-  (u_corner_turn.g_bank[2].u_bank.u_macro/wd_in[40]).
-- m_axis_tready keeps only 30.4 ps of setup margin at SS on run r5.
-- The final layout of run r5 fills 52.9% of its core against the 54% that the outline
-  was sized for (runs/r5/floorplan_final.txt). A core of about 538 rows would come
-  nearer and was not built.
+- On run r6 the worst hold slack is 4.6 ps at FF, on the scan input of
+  u_core_regs.read_data[18] from the core reset synchronizer's first stage, which is a
+  shift path. The flow keeps 5 ps for the 4 to 6 ps by which flat timing at the chip
+  can read hold inside a block worse, and this path has 0.4 ps less (runs/r6.rst).
+- m_axis_tready keeps only 21.7 ps of setup margin at SS on run r6.
+- The final layout of run r6 fills 52.9% of its core against the 54% that the
+  outline was sized for (runs/r6/floorplan_final.txt). A core of about 538 rows would
+  come nearer and was not built.
+- At SS the maximum clock tree paths of the run r6 Liberty views end 21.1 ps
+  (core_clk), 14.1 ps (rx_clk0) and 14.5 ps (pclk) before the latest register
+  arrivals of runs/r6/clock_tree.txt. The clock tree check times every input through
+  the BUFx2_ASAP7_75t_R driver of the SDC, as sign-off does, and the views are written
+  without it. On run r5's layout, timed with the SDC of the views, the driver's delay
+  into the clock port net made up most of that gap. The chip's own clock driver takes
+  the place of the SDC's.
 - Only scan shift has been simulated. No capture pattern has been run.
 - Power activity comes from simulations without cell delays, so glitch power is left
   out.

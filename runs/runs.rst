@@ -131,3 +131,14 @@ the core. A record of each run is in the file named in the first column.
      - 238.0 x 147.2
      - 52.9%
      - 76,524 cells and 6,851 taps
+   * - r6 (r6.rst)
+     - 660926c, views and checks at cbb4afe
+     - 8
+     - release 1.1: port buffers at the pins, one make signoff from a clean checkout, derated views per mode and corner, top check, release run
+     - +19.5 / 0 (sign-off +19.5)
+     - +11.4 SS, +4.6 FF
+     - 0
+     - 0 router markers; sign-off DRC, routing and LVS pass
+     - 238.0 x 147.2
+     - 52.9%
+     - 76,405 cells

@@ -10,58 +10,66 @@ at a 1.0 GHz core clock with 22 SRAM macros, from SystemVerilog through OpenROAD
 synthesis and the project's own Tcl stages.
 
 
-![routed layout, run r5](runs/r5/layout.png)
+![routed layout, run r6](runs/r6/layout.png)
 
-The picture is the final layout of run r5 (cells blue, flops darker, macros grey, soft blockages pink).
+The picture is the final layout of run r6 (cells blue, flops darker, macros grey, soft blockages pink).
 
 ## Status
 
-Release 1.0 (tag release-1.0) is run r5, built from commit fcc27ad in a clean checkout by one `make
-signoff THREADS=14 SIGNOFF_FLAGS=--record`, followed by `make views` and `make check-views`.
-`signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the die-area goal among them),
-every own check passes, the views read back clean (VIEWS PASS), signoff/pending is empty, and
-`signoff run signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30 groups
-passed, the recorded figures among them; runs/r5/release.txt). Run r5 gives the same figures as run
-r4, the closing run of the 545-row outline, in every report that was compared. The RTL is frozen at
-commit d842d74 (design specification, section RTL freeze). The run records are runs/r5.rst and
-runs/r4.rst, and each figure below names the run it comes from.
+Release 1.1 is run r6, built from commit 660926c in a clean checkout by one `make signoff THREADS=14
+SIGNOFF_FLAGS=--record`. Before the sign-off step the checkout was moved to commit cbb4afe, which
+changes only the view scripts, the view check and documents, so the views and own checks at the end
+of that command are those of the release. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29
+groups passed, the die-area goal among them), every own check passes with the view check and the
+top check among them, signoff/pending is empty, and `signoff run signoff/ipfb.toml --release` on the
+same layout gave SIGNOFF PASS as well (runs/r6/release.txt). Release 1.1 fixes the hand-off views at
+their cause: every port has its buffer fixed beside its pin, and the Liberty views carry the block's
+derates and are written for each mode and corner. A small top routed around the abstract times the
+same as the block's netlist and SPEF within 0.9 ps at every port. Release 1.0 is run r5 (tag
+release-1.0, commit fcc27ad). The RTL is frozen at commit d842d74 (design specification, section RTL
+freeze). The run records are runs/r6.rst and runs/r5.rst, and each figure below names the run it
+comes from.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 1.0 GHz, setup at SS with OCV and 30 ps uncertainty | +15.2 ps WNS at sign-off; setup passes in both modes at every corner | r5 | met |
-| Hold at SS and FF, 10 ps uncertainty, and 5 ps kept for flat timing at the chip | +8.0 ps WNS at FF at sign-off, in both modes | r5 | met |
-| rx_clk0..3 156.25 MHz +-100 ppm, pclk 100 MHz, modes func and shift | both modes timed at SS, TT and FF; sign-off clocks passes (clock pin slew, port register windows) | r5 | met |
-| Lane inputs 2.9 / 0.3 ns at the rx_clk pin; stream 400 / 500 ps; APB 5.5 / 5.0 ns | every budget in the SDC; sign-off sdc, constrained and exceptions pass; the scan ports carry a functional budget of 0.5 ns outside | r5 | met |
-| Skew 80 ps per domain | core_clk 60.6 ps SS, 58.5 ps FF; rx 2.4 to 4.4 ps SS, 2.3 to 4.1 ps FF; pclk 4.3 ps SS | r5 | met (runs/r5/clock_tree.txt) |
-| Insertion delay 350 ps per domain, gates included | core_clk 263.7 ps SS, 186.6 ps FF; rx at most 82.6 ps; pclk 66.7 ps | r5 | met (runs/r5/clock_tree.txt) |
-| Gray buses: 600 ps launch to first synchronizer, 150 ps spread | 110.2 to 141.4 ps, spread at most 16.3 ps at SS | r5 | met (runs/r5/gray_bus.txt) |
-| Every crossing has a listed scheme | signoff crossings and structure pass | r5 | met |
-| Deskew absorbs 20 lane words | 20 absorbed, 21 reported | ipfb_tb +test=skew, r5 | met |
-| Lane word readable at most five core cycles after the latest write | assertions in deskew in every bench run | r5 | met |
-| Throughput: a frame pair in at most 3,240 cycles | 2,458 cycles between pairs at peak input | ipfb_tb +test=peak, r5 | met |
-| Idle standard-cell power at most 15% of full load | 1.5% (0.58 mW idle against 40.1 mW at full load, standard cells, TT) | r5 | met |
-| SLVT at most 35% of cells | 10.66% of 76,524 cells | r5 | met |
-| Outline 1.6:1, 54% utilization, die at most 36,800 um² | 242.4 x 151.5 um die (1.600, 36,709 um²); 52.9% of the final layout (18,543.8 um² of cells, taps and macros over the 35,026 um² core), 51.3% placed | r5 | met (runs/r5/floorplan_final.txt) |
-| Lanes west, stream east, APB and core_clk north | checks/floorplan.tcl finds every port on its side on the placed and the final layout | r5 | met |
-| Signal routing on M2 to M7 | sign-off routing passes (5 of 5 items) | r5 | met |
-| Slew, capacitance, port buffers (sign-off electrical) | sign-off electrical passes | r5 | met |
-| Static IR drop 3% per rail with 1.5 mW per SRAM | 2.15% on VDD and 2.02% on VSS at the workload's 147.7 mW at TT, SRAMs included | r5 | met |
-| DRC and LVS | sign-off DRC passes (only markers of rules that stock blocks break too) and LVS passes | r5 | met |
-| Scan shift through every chain | 13 chains flushed at 100 MHz on the final netlist | r5 | met (runs/r5/scan_flush.txt) |
-| No control output unknown after reset | four-state runs on the RTL and on a gate netlist pass; the three listed reset faults fail it | r5 | met |
-| Planned size about 73,000 standard cells at synthesis (the first estimate was 50,000 instances) | 72,940 cells at synthesis; 76,524 standard cells and 6,851 taps in the final layout, 4.9% more | r5 | at the plan; cells per unit in runs/r3/unit_cells.txt |
+| core_clk 1.0 GHz, setup at SS with OCV and 30 ps uncertainty | +19.5 ps WNS at sign-off; setup passes in both modes at every corner | r6 | met |
+| Hold at SS and FF, 10 ps uncertainty | +4.6 ps WNS at FF at sign-off, in both modes; the flow's own 5 ps margin for flat timing at the chip is 0.4 ps short (see Open) | r6 | met |
+| rx_clk0..3 156.25 MHz +-100 ppm, pclk 100 MHz, modes func and shift | both modes timed at SS, TT and FF; sign-off clocks passes (clock pin slew 42.6 ps at TT, port skew 13.8 ps) | r6 | met |
+| Lane inputs 2.9 / 0.3 ns at the rx_clk pin; stream 400 / 500 ps; APB 5.5 / 5.0 ns | every budget in the SDC; sign-off sdc, constrained and exceptions pass; m_axis_tready keeps 21.7 ps at SS | r6 | met |
+| Skew 80 ps per domain | core_clk 45.1 ps SS, 47.7 ps FF; rx 1.8 to 3.5 ps SS, 1.4 to 3.2 ps FF; pclk 5.1 ps | r6 | met (runs/r6/clock_tree.txt) |
+| Insertion delay 350 ps per domain, gates included | core_clk 267.1 ps SS, 190.0 ps FF; rx at most 80.2 ps; pclk 81.8 ps | r6 | met (runs/r6/clock_tree.txt) |
+| Gray buses: 600 ps launch to first synchronizer, 150 ps spread | 114.1 to 138.4 ps, spread at most 15.2 ps at SS | r6 | met (runs/r6/gray_bus.txt) |
+| Every crossing has a listed scheme | signoff crossings and structure pass (165 crossings) | r6 | met |
+| Deskew absorbs 20 lane words | 20 absorbed, 21 reported | ipfb_tb +test=skew, r6 | met |
+| Lane word readable at most five core cycles after the latest write | assertions in deskew in every bench run | r6 | met |
+| Throughput: a frame pair in at most 3,240 cycles | 2,458 cycles between pairs at peak input | ipfb_tb +test=peak, r6 | met |
+| Idle standard-cell power at most 15% of full load | 1.5% on run r5 (0.58 mW idle against 40.1 mW); run r6 measures it in its own checks | r5 | met |
+| SLVT at most 35% of cells | 10.67% of 76,405 cells | r6 | met |
+| Outline 1.6:1, 54% utilization, die at most 36,800 um² | 242.4 x 151.5 um die (1.600, 36,709 um²); 52.9% of the final layout (cells, taps and macros over the 35,026 um² core), 51.3% placed | r6 | met (runs/r6/floorplan_final.txt) |
+| Lanes west, stream east, APB and core_clk north | checks/floorplan.tcl finds every port on its side on the placed and the final layout | r6 | met |
+| Signal routing on M1 to M7 | signals routed on M2 to M7 (M2 118 mm, M3 152 mm, M4 75 mm, M5 15 mm, M6 11 mm, M7 0.5 mm); M1 carries only the cells' own shapes and the rails; sign-off routing passes (5 of 5 items) | r6 | met |
+| Slew, capacitance, port buffers (sign-off electrical) | sign-off electrical passes; every port buffer within 5 um of its pin (at most 4.0 um) | r6 | met |
+| Static IR drop 3% per rail with 1.5 mW per SRAM | 2.15% (15.1 mV) at the workload's 147.5 mW at TT, SRAMs included | r6 | met |
+| DRC and LVS | sign-off DRC passes (only markers of rules that stock blocks break too, 24,145) and LVS passes | r6 | met |
+| Scan shift through every chain | 13 chains flushed at 100 MHz on the final netlist | r6 | met (runs/r6/scan_flush.txt) |
+| No control output unknown after reset | four-state runs on the RTL and on a gate netlist pass; the three listed reset faults fail it | r6 | met |
+| Hand-off views no more than 2 ps optimistic and 10 ps pessimistic against flat timing at a top, clock insertion within 2 ps | abstract less flat slack -0.9 to +0.6 ps at every signal port, SS and FF, both modes; insertion within 2 ps in all four views | r6 | met (runs/r6/top.txt, runs/r6/views.txt) |
+| Planned size about 73,000 standard cells at synthesis (the first estimate was 50,000 instances) | 72,940 cells at synthesis; 76,405 standard cells in the final layout by sign-off's count | r6 | at the plan; cells per unit in runs/r3/unit_cells.txt |
 
 Closed: the specification and reference model, the whole RTL at full size and its freeze, the
 self-checking testbench (12 runs, every stream word checked against the model, coverage in CI),
-the constraints of both modes, the flow from synthesis through scan stitching, buffer trees for
-high-fanout nets, the trunk clock tree, routing and two ECO stages (threshold swaps, then new cells
-with the touched nets routed again) to the final layout and GDS, the whole sign-off, the own checks,
-the hand-off views and the integration notes.
+the constraints of both modes, the flow from synthesis through scan stitching, port buffers fixed
+at the pins, buffer trees for high-fanout nets, the trunk clock tree, routing and two ECO stages
+(threshold swaps, then new cells with the touched nets routed again) to the final layout and GDS,
+the whole sign-off, the own checks, the hand-off views for each mode and corner with the block's
+derates, a top that proves them, and the integration notes.
 
-Open: nothing of the specification. The final layout sits 1.1 points under the 54% of the outline,
-because the buffer trees and the earlier SRAM clocks took 2,061 hold buffers out against run r3,
-from whose areas the 545-row core was derived. A core of about 538 rows would land nearer 54% and
-was not built.
+Open: the hold margin at FF is +4.6 ps at sign-off, 0.4 ps under the 5 ps that the flow keeps for
+flat timing at the chip (flow/eco_hold.tcl). The worst path is a shift path from the core reset
+synchronizer's first stage to the scan input of u_core_regs.read_data[18]. The cell ECO's repair
+reported it at 8.0 ps by its own estimate, but no buffer went onto that net and the routed layout
+reads 4.6 ps. The cause was not found in this session. The final layout sits 1.1 points under the
+54% of the outline; a core of about 538 rows would land nearer and was not built.
 
 ## Hand-off views
 
@@ -69,14 +77,17 @@ was not built.
 |---|---|---|
 | GDS | `make gds`, copied by `make views` | build/ipfb/final.gds, build/ipfb/views/final.gds |
 | Abstract LEF | `make views` | build/ipfb/views/ipfb.lef |
-| Liberty, SS and FF (one session a corner, no port driver) | `make views` | build/ipfb/views/ipfb_slow.lib, build/ipfb/views/ipfb_fast.lib |
+| Liberty, late and early, for each mode (func, shift) and corner (slow, fast), with the block's derates | `make views` | build/ipfb/views/ipfb_MODE_CORNER.lib, build/ipfb/views/ipfb_MODE_CORNER_early.lib |
 | Netlist and SPEF | `make finish`, copied by `make views` | build/ipfb/views/final.v, build/ipfb/views/final.spef |
-| SDC | `make views` | build/ipfb/views/ipfb.sdc |
-| Gray-bus report | `make check-gray-bus` | build/checks/gray_bus.txt (runs/r5/gray_bus.txt) |
-| Idle and full-load power | `make power-ratio` | runs/r5/power_ratio.txt |
+| SDC for each mode and corner, in sign-off's form | `make views` | build/ipfb/views/ipfb_MODE_CORNER.sdc |
+| Gray-bus report | `make check-gray-bus` | build/checks/gray_bus.txt (runs/r6/gray_bus.txt) |
+| Idle and full-load power | `make power-ratio` | runs/r6/power_ratio.txt |
+| Port nets against the view's pin capacitance | `make port-nets` | build/checks/port_nets.txt (runs/r6/port_nets.txt) |
+| Top timed from the views and flat | `make check-top` | build/checks/top/top.txt (runs/r6/top.txt) |
 
 The LEF and Liberty views are not committed, because `make views` rebuilds them from the final
-layout. The integration notes give the figures a chip integrator works from.
+layout. A chip reads the late view, then the early one with `read_liberty -min`, and sets no derate
+on the block. The integration notes give the figures a chip integrator works from.
 
 ## Size and CHANNELS
 
@@ -101,9 +112,11 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 | `make unit` | the unit testbenches (tests/unit/run.sh) |
 | `make unit-cells` | synthesis again with each top-level instance kept apart, and the cells per unit into build/unit_cells.txt; flops are counted in `FLAT_NETLIST` (default build/ipfb/1_synth.v) |
 | `make route eco finish gds` | scan chains, the clock trees (the core tree below a trunk of placed buffers; `CTS_SCRIPT=cts` selects the stock builder), global routing with two hold rounds, detailed routing, the threshold-swap ECO, the cell ECO (`ECO_EDITS`, hold repair to 8 ps by default) with the touched nets routed again, fill, the final database, netlist, SPEF and GDS |
-| `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC |
-| `make check-views` | reads the views back against the final layout and the SDC (Own checks, section Hand-off views) |
-| `make signoff` | the whole sign-off run on the final layout, then the own checks (`make own-checks`) |
+| `make views` | the hand-off views in build/ipfb/views: GDS, abstract LEF, late and early Liberty and SDC for each mode and corner (one session each), netlist and SPEF |
+| `make check-views` | reads the views back against the final layout and the SDCs (Own checks, section Hand-off views) |
+| `make check-top` | routes a small top around the abstract and times it from the views and flat, port by port (Own checks, section Top-level check) |
+| `make port-nets` | length and capacitance of every port net of the final layout against the view's pin capacitance |
+| `make signoff` | the whole sign-off run on the final layout, then the views and the own checks (`make views own-checks`) |
 | `make handoff-figures` | outline, pin spans, supply straps, obstructions and the Liberty port and clock figures of the views in build/ipfb/views, into build/handoff_figures.txt |
 
 The test command is `make ci`, called by `.ci/run`, which installs what it needs and runs with an
@@ -125,7 +138,7 @@ cache folder.
 | tests/cases/ | testbench vectors written by the model; tests/unit/ unit testbenches; tests/models/ simulation models of the two kit cells the RTL instantiates |
 | constraints/ | the SDC for both modes |
 | flow/ | ORFS synthesis settings and the project's own stages |
-| checks/ | own checks: floorplan and scan targets, four-state reset simulation, scan flush, Gray buses, clock trees, SLVT share, power ratio, hand-off views |
+| checks/ | own checks: floorplan, port buffer and scan targets, four-state reset simulation, scan flush, Gray buses, clock trees, SLVT share, power ratio, hand-off views, the top that times them |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | the specification, the interface, the design review table and integration notes |
 | runs/ | the run table and a record of each run that decided something |
@@ -151,23 +164,20 @@ cache folder.
 - The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
   it again by threshold flavour on the extracted layout (core_clk skew 69.4 ps before, 60.6 ps
   after, run r4).
-- The register clock slew at TT reaches 52.8 ps on runs r4 and r5 (34.8 ps on run r3) against
-  sign-off's 60 ps. Sign-off names the clock gate's enable register,
-  u_core_clock_control.gate_enable, on the ungated leaf net clknet_2_1_0_core_clk_ungated. At SS
-  that pin reads 56.2 ps, 13 ps above any other register (run r5's 5_2_eco database). That leaf net also feeds far_clock_buffer_1, which
-  the tree stage puts beside the far core-reset synchronizer at the north edge, 103 um from the
-  leaf driver by Manhattan distance, so the nearer pins see the load of that long branch. Placing
-  the far-sink buffer beside its leaf driver, or feeding it from the net above, would take the
-  branch off the leaf net. Not tried.
-- The Liberty views leave each output driver's delay into the block's own port net out of the
-  clock-to-output, so they are early by up to 86.7 ps at SS (scan_out[10], 32.6 fF of port net),
-  12.3 ps on the stream and 8.3 ps on APB (run v1, on run r3's layout).
-- The hand-off SDC is written in the flow's mode, with the test pins free. There the lane inputs'
-  extra minimum from the mean register arrival merges with their budget at the rx_clk pin, so the
-  SDC states the lane maximum of 2,900 ps from a register pin and a minimum of 0 in place of
-  300 ps. The sign-off modes are not affected. The SDC also names the reference registers chosen
-  at SS for every corner, where sign-off chooses them again at each corner (integration notes,
-  section Known limits).
+- The register clock slew at TT reached 52.8 ps on runs r4 and r5 at
+  u_core_clock_control.gate_enable, whose ungated leaf net also fed a far-sink buffer 103 um away.
+  On run r6 sign-off reads 42.6 ps, at u_core_clock_control.u_lane_reset_sync.g_bit[3].first_stage.
+  The far-sink branch itself was not changed.
+- The views are built with write_timing_model, which sets the SDC's derates aside. The derates are
+  therefore folded in by scaled copies of the kit's libraries and by derated wire delays from an
+  SDF, and the derate figures stand in three places (constraints/ipfb.sdc, flow/views.tcl,
+  checks/views.tcl). OpenSTA cannot read back about 1,000 of its own conditional SDF delays, which
+  keep their late value in the early view, so hold could be slightly optimistic where such a gate
+  feeds an output. The check tables cover 5 to 80 ps of transition at the pin and the clock pins
+  were characterized at 5 ps.
+- The top of `make check-top` has no clock tree and no power grid: each of its clocks is one buffer,
+  so its registers see slow edges and its absolute slacks mean nothing for the chip. Only the
+  difference between the view and flat timing is judged.
 - Two make targets of the flow started at once in one checkout can race on a stage's input-hash
   file and restart synthesis, although no input changed. Run the own checks one make at a time, or
   with `-o` on the final files.
