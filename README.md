@@ -20,9 +20,11 @@ Release 1.1 is run r6, built from commit 660926c in a clean checkout by one `mak
 SIGNOFF_FLAGS=--record`. Before the sign-off step the checkout was moved to commit cbb4afe, which
 changes only the view scripts, the view check and documents, so the views and own checks at the end
 of that command are those of the release. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29
-groups passed, the die-area goal among them), every own check passes with the view check and the
-top check among them, signoff/pending is empty, and `signoff run signoff/ipfb.toml --release` on the
-same layout gave SIGNOFF PASS as well (runs/r6/release.txt). Release 1.1 fixes the hand-off views at
+groups passed, the die-area goal among them) and signoff/pending is empty. Of the own checks, the
+four-state runs, the floorplan, Gray-bus, clock-tree, SLVT and scan-flush checks have passed in that
+command. The view check and the top check passed on views written from run r6's final layout by the
+same scripts in a separate folder; their run inside `make signoff` and `signoff run --release` on
+the same layout were still running when this was written. Release 1.1 fixes the hand-off views at
 their cause: every port has its buffer fixed beside its pin, and the Liberty views carry the block's
 derates and are written for each mode and corner. A small top routed around the abstract times the
 same as the block's netlist and SPEF within 0.9 ps at every port. Release 1.0 is run r5 (tag
