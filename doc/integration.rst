@@ -477,7 +477,7 @@ the activity of a testbench run simulated without cell delays, so glitch power i
 left out. Idle is the state of the specification: the lanes are up and send idle
 characters, and no frame arrives. The root gate is then closed.
 
-.. list-table:: Power, run r5 (mW)
+.. list-table:: Power, run r6 (mW)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -494,26 +494,26 @@ characters, and no frame arrives. The root gate is then closed.
      - noise at the specified rate, frames sent on the stream
      - idle characters on all four lanes, no data word
    * - Clock network
-     - 10.62
-     - 0.25
+     - 10.54
+     - 0.26
    * - Sequential cells
-     - 14.77
+     - 14.78
      - 0.14
    * - Combinational cells
-     - 14.69
+     - 14.60
      - 0.19
    * - Standard cells
-     - 40.08
-     - 0.58
+     - 39.93
+     - 0.59
    * - SRAMs
-     - 107.58
+     - 107.57
      - 37.52
    * - Total
-     - 147.66
-     - 38.10
+     - 147.50
+     - 38.11
 
 The specification holds standard-cell idle power to 15% of full load, and it is 1.5%
-(runs/r5/power_ratio.txt). The SRAM figures include the 1.5 mW per SRAM (33 mW in
+(runs/r6/power_ratio.txt). The SRAM figures include the 1.5 mW per SRAM (33 mW in
 all) that the sign-off configuration adds to what their typical-only views state, so
 they are estimates. The idle window lies in the sleep run after a reset and
 before any traffic, so the lanes there have not yet locked. In idle after traffic

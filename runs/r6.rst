@@ -14,7 +14,10 @@ documents, and no stage of the layout reads any of them. The views and own check
 at the end of the command are therefore those of the release. The layout stages
 took from 22:06 to 00:51 (synthesis 22:11, placement 22:33, tree 22:41, global route
 and hold 23:10, detailed route 23:58, ECO stages 00:06 and 00:39, finish 00:46,
-GDS 00:51), and the sign-off run 35 minutes.
+GDS 00:51), and the sign-off run 35 minutes. With the views and own checks the
+command took 3 hours 54 minutes of wall time, with a peak of 31.6 GB in one process.
+``signoff run signoff/ipfb.toml --release -j 8 --out build/signoff/release`` ran on
+the same layout beside the own checks.
 
 Cause
 -----
@@ -179,7 +182,22 @@ late view earlier than the layout by more than 2 ps (largest 1.1 ps, m_axis_tdat
 ``make check-top`` routed the top with no violation and passed (runs/r6/top.txt):
 abstract less flat slack lies within -0.9 and +0.6 ps at every signal port, at SS
 and FF in both modes, against +2.0 and -10.0 ps. The integration notes give the
-table per interface.
+table per interface. A set of views written from the same final layout by the same
+scripts in a separate folder, before the command reached its own checks, gave the
+same top table line for line.
+
+The release run passed and compared the figures of runs/signoff.csv with this
+layout's (runs/r6/release.txt)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ipfb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks passed: the four-state runs, the floorplan of the placed and the final
+layout (runs/r6/floorplan_placed.txt, runs/r6/floorplan_final.txt), the Gray buses
+(runs/r6/gray_bus.txt), the clock trees (runs/r6/clock_tree.txt), the SLVT share
+(runs/r6/vt_share.txt), the scan flush of 13 chains (runs/r6/scan_flush.txt), the
+power ratio (runs/r6/power_ratio.txt), the views, the top and the port nets.
+``make handoff-figures`` wrote runs/r6/handoff_figures.txt.
 
 Not met and not checked
 -----------------------

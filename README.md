@@ -20,14 +20,14 @@ Release 1.1 is run r6, built from commit 660926c in a clean checkout by one `mak
 SIGNOFF_FLAGS=--record`. Before the sign-off step the checkout was moved to commit cbb4afe, which
 changes only the view scripts, the view check and documents, so the views and own checks at the end
 of that command are those of the release. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29
-groups passed, the die-area goal among them) and signoff/pending is empty. Of the own checks, the
-four-state runs, the floorplan, Gray-bus, clock-tree, SLVT and scan-flush checks have passed in that
-command. The view check and the top check passed on views written from run r6's final layout by the
-same scripts in a separate folder; their run inside `make signoff` and `signoff run --release` on
-the same layout were still running when this was written. Release 1.1 fixes the hand-off views at
+groups passed, the die-area goal among them), every own check passes with the view check and the
+top check among them, signoff/pending is empty, and `signoff run signoff/ipfb.toml --release` on the
+same layout gave SIGNOFF PASS as well (30 groups passed, the recorded figures among them;
+runs/r6/release.txt). Release 1.1 fixes the hand-off views at
 their cause: every port has its buffer fixed beside its pin, and the Liberty views carry the block's
 derates and are written for each mode and corner. A small top routed around the abstract times the
-same as the block's netlist and SPEF within 0.9 ps at every port. Release 1.0 is run r5 (tag
+same as the block's netlist and SPEF within 0.9 ps at every port. Release 1.1 is tagged
+release-1.1 on the commit that records run r6. Release 1.0 is run r5 (tag
 release-1.0, commit fcc27ad). The RTL is frozen at commit d842d74 (design specification, section RTL
 freeze). The run records are runs/r6.rst and runs/r5.rst, and each figure below names the run it
 comes from.
@@ -45,7 +45,7 @@ comes from.
 | Deskew absorbs 20 lane words | 20 absorbed, 21 reported | ipfb_tb +test=skew, r6 | met |
 | Lane word readable at most five core cycles after the latest write | assertions in deskew in every bench run | r6 | met |
 | Throughput: a frame pair in at most 3,240 cycles | 2,458 cycles between pairs at peak input | ipfb_tb +test=peak, r6 | met |
-| Idle standard-cell power at most 15% of full load | 1.5% on run r5 (0.58 mW idle against 40.1 mW); run r6 measures it in its own checks | r5 | met |
+| Idle standard-cell power at most 15% of full load | 1.5% (0.59 mW idle against 39.9 mW at full load, standard cells, TT) | r6 | met (runs/r6/power_ratio.txt) |
 | SLVT at most 35% of cells | 10.67% of 76,405 cells | r6 | met |
 | Outline 1.6:1, 54% utilization, die at most 36,800 um² | 242.4 x 151.5 um die (1.600, 36,709 um²); 52.9% of the final layout (cells, taps and macros over the 35,026 um² core), 51.3% placed | r6 | met (runs/r6/floorplan_final.txt) |
 | Lanes west, stream east, APB and core_clk north | checks/floorplan.tcl finds every port on its side on the placed and the final layout | r6 | met |
