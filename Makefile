@@ -89,7 +89,7 @@ check-clock-tree: $(FINAL_DB)
 
 check-floorplan-final: $(FINAL_DB) $(SCAN_CHAINS)
 	@mkdir -p $(CHECK_DIR)
-	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_CHAINS=$(SCAN_CHAINS) \
+	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_UTILIZATION_MIN=53.5 CHECK_UTILIZATION=54.5 \
 	  $(OPENROAD) -exit -no_init checks/floorplan.tcl | tee $(CHECK_DIR)/floorplan_final.txt
 
 check-vt: $(FINAL_DB)

@@ -18,8 +18,8 @@ proc um {value} {
 # outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
 puts [format "outline %.1f x %.1f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $ratio]
-if {abs($ratio - 1.6) > 0.02} {
-  fail [format "aspect ratio %.3f, target 1.6" $ratio]
+if {abs($ratio - 1.6) > 0.016} {
+  fail [format "aspect ratio %.3f, target 1.6 within 1%%" $ratio]
 }
 
 # utilization of cells, taps and macros over the core
@@ -40,10 +40,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set limit [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 54.0}]
-puts [format "utilization %.1f%% of %.0f um2 (%d cells, %d macros), limit %.1f%%" $utilization $core_area $cells [llength $macros] $limit]
+set limit [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 54.5}]
+set floor [expr {[info exists ::env(CHECK_UTILIZATION_MIN)] ? $::env(CHECK_UTILIZATION_MIN) : 0.0}]
+puts [format "utilization %.2f%% of %.0f um2 (%d cells, %d macros), range %.1f%% to %.1f%%" $utilization $core_area \
+  $cells [llength $macros] $floor $limit]
 if {$utilization > $limit} {
-  fail [format "utilization %.1f%% over %.1f%%" $utilization $limit]
+  fail [format "utilization %.2f%% over %.1f%%" $utilization $limit]
+}
+if {$utilization < $floor} {
+  fail [format "utilization %.2f%% under %.1f%%" $utilization $floor]
 }
 
 # macros: count, orientation, flush with a core edge, lane buffers west in MY

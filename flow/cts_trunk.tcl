@@ -453,6 +453,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # tree report
 set reports $::env(REPORTS_DIR)
 report_clock_skew -setup -digits 1 > $reports/4_cts_clocks.txt
