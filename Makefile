@@ -10,7 +10,7 @@ include checks/top/top.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
   check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures check-views \
-  check-floorplan-final port-nets
+  check-floorplan-final port-nets cell-classes clock-figures
 
 all: place
 
@@ -144,6 +144,26 @@ handoff-figures:
 	@mkdir -p $(dir $(HANDOFF_FIGURES))
 	set -o pipefail; $(PYTHON) flow/handoff_figures.py $(VIEWS_DIR) | tee $(HANDOFF_FIGURES).new
 	mv $(HANDOFF_FIGURES).new $(HANDOFF_FIGURES)
+
+# cells, area and power by class, and hold buffers by the pin they protect, of a finished run (RUN=r6)
+FINAL_SPEF ?= $(BUILD_DIR)/final.spef
+SIGNOFF_DIR ?= build/signoff
+CELL_CLASSES_DIR ?= $(CHECK_DIR)/cell_classes
+CELL_CLASSES_OUT ?= $(CELL_CLASSES_DIR)/cell_classes.txt
+
+cell-classes:
+	@mkdir -p $(CELL_CLASSES_DIR) $(dir $(CELL_CLASSES_OUT))
+	set -o pipefail; OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/cell_classes.py --run $(RUN) \
+	  --db $(FINAL_DB) --spef $(FINAL_SPEF) --full $(SIGNOFF_DIR)/ipfb/power/instances.tsv \
+	  --idle $(SIGNOFF_DIR)/ipfb-idle/power/instances.tsv --work $(CELL_CLASSES_DIR) | tee $(CELL_CLASSES_OUT)
+
+# clock tree cells, wire and power per domain
+CLOCK_FIGURES_OUT ?= $(CHECK_DIR)/clock_figures.txt
+
+clock-figures:
+	@mkdir -p $(dir $(CLOCK_FIGURES_OUT))
+	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_POWER=$(SIGNOFF_DIR)/ipfb/power/instances.tsv \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/clock_figures.tcl | tee $(CLOCK_FIGURES_OUT)
 
 # port nets of the final layout against the pin capacitance of the SS view
 PORT_NETS_LIB ?= ipfb_func_slow.lib

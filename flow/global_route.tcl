@@ -40,7 +40,22 @@ timing_summary $reports/5_route_global_timing.txt
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -max_iterations 500
+
+# hold margins
+# Scan inputs are repaired to the tree stage's 10 ps and every other endpoint to 15 ps. The chains are ordered
+# by clock leaf, so a scan hop launches and captures under one leaf buffer or goes from a later leaf to an
+# earlier one, and routing the tree moves its skew little. At 15 ps, 1,725 of 9,150 scan inputs of run r6's
+# tree took a buffer, at 10 ps 38. The false path is a repair setting of this session only, never in the SDC.
+set scan_inputs {}
+foreach pin [sta::all_registers -data_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "SI"} {
+    lappend scan_inputs $pin
+  }
+}
+repair_timing -hold -hold_margin 10
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15
+unset_path_exceptions -hold -to $scan_inputs
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_route_repair_congestion.rpt} message]} {

@@ -22,13 +22,24 @@ proc timing_summary {file} {
 # second hold round
 # The global-route stage repairs hold to its 15 ps margin, but legalizing its 2,800 hold buffers and routing
 # their nets again leaves a few endpoints short: on run r3, 15 endpoints and -9.6 ps at FF, at a scan_in port's
-# first flop. One more round on the database as routed, with the same margin, mends them with a few buffers.
+# first flop. One more round on the database as routed, with the same margins, mends them with a few buffers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 estimate_parasitics -global_routing
 timing_summary $reports/5_route_hold_before.txt
+
+# scan inputs to 10 ps, as in the global-route stage
+set scan_inputs {}
+foreach pin [sta::all_registers -data_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "SI"} {
+    lappend scan_inputs $pin
+  }
+}
+repair_timing -hold -hold_margin 10
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15
+unset_path_exceptions -hold -to $scan_inputs
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $reports/5_route_hold_congestion.rpt} message]} {
   write_db $failed_db
