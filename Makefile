@@ -10,7 +10,7 @@ include checks/top/top.mk
 
 .PHONY: all ci test model-test cases check-floorplan signoff early function four-state own-checks \
   check-gray-bus check-clock-tree check-vt scan-flush power-idle power-ratio handoff-figures check-views \
-  check-floorplan-final port-nets cell-classes clock-figures
+  check-floorplan-final port-nets cell-classes clock-figures interface-slack
 
 all: place
 
@@ -164,6 +164,16 @@ clock-figures:
 	@mkdir -p $(dir $(CLOCK_FIGURES_OUT))
 	set -o pipefail; CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_POWER=$(SIGNOFF_DIR)/ipfb/power/instances.tsv \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/clock_figures.tcl | tee $(CLOCK_FIGURES_OUT)
+
+# worst slack per interface at sign-off, and abstract less flat slack per interface at the top (RUN=r6)
+INTERFACE_SLACK_OUT ?= $(CHECK_DIR)/interface_slack.txt
+
+interface-slack:
+	$(if $(RUN),,$(error interface-slack needs RUN, as in make interface-slack RUN=r6))
+	@mkdir -p $(dir $(INTERFACE_SLACK_OUT))
+	set -o pipefail; $(PYTHON) flow/interface_slack.py --signoff $(SIGNOFF_DIR)/ipfb --top $(CHECK_DIR)/top --run $(RUN) \
+	  | tee $(INTERFACE_SLACK_OUT).new
+	mv $(INTERFACE_SLACK_OUT).new $(INTERFACE_SLACK_OUT)
 
 # port nets of the final layout against the pin capacitance of the SS view
 PORT_NETS_LIB ?= ipfb_func_slow.lib

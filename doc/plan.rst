@@ -705,11 +705,12 @@ layout of run r3 grew to 18,739 um\ :sup:`2` (54.3% of that core), because the t
 repair and hold stages add cells that run r1 did not have (1,132 more standard cells
 in run r3 than in run r2).
 
-The outline below is therefore derived from the final layout of run r3, with those
-stages included. Its 18,739 um\ :sup:`2` at 54% need 34,702 um\ :sup:`2` of core. The
-die area may not exceed 36,800 um\ :sup:`2`, which at 1.6:1 allows at most 545 rows.
-Those 545 rows put run r3's areas at 53.5%, and the half point left is kept for the
-hold repair that a 5 ps margin at FF adds.
+Release 1.1 (run r6) used 545 rows, derived from the final layout of run r3, and its
+final layout filled 52.9% of that core (18,529 um\ :sup:`2`). Its 4,728 hold
+buffers took 344.7 um\ :sup:`2`, 2,918 of them on scan hops (section Scan). With the
+chains ordered by clock leaf, about 2,700 of those buffers are expected to go, which
+leaves about 18,330 um\ :sup:`2`. At 54% that needs 33,940 um\ :sup:`2` of core, and
+536 rows at 1.6:1 give 33,885 um\ :sup:`2`, so the outline is drawn for 54.1%.
 
 .. list-table::
    :header-rows: 1
@@ -718,20 +719,20 @@ hold repair that a 5 ps margin at FF adds.
    * - Figure
      - Value
    * - Die
-     - 242.4 x 151.5 um (242.352 x 151.470), 36,709 um\ :sup:`2`
+     - 238.5 x 149.0 um (238.464 x 149.040), 35,541 um\ :sup:`2`
    * - Core
-     - 238.0 x 147.2 um (238.032 x 147.150), 35,026 um\ :sup:`2`
+     - 234.1 x 144.7 um (234.144 x 144.720), 33,885 um\ :sup:`2`
    * - Rows
-     - 545 (``CORE_ROWS``), 0.27 um high
+     - 536 (``CORE_ROWS``), 0.27 um high
    * - Margin, die to core
      - 2.16 um on every side, a whole number of rows and of M4 pitches
    * - Utilization of the final layout
-     - 54% by the outline's derivation, measured in the run table
+     - 53.5 to 54.5%, measured in the run table
 
 The core height is set by the number of rows, and the width follows from the 1.6:1
 die. Data flows from west to east. The regions of the plan were drawn for a 210 um
-core, and every x position is stretched by the ratio of the core widths (238.0/210 =
-1.133). The macros keep their size, so the channels between them grow by more than
+core, and every x position is stretched by the ratio of the core widths (234.1/210 =
+1.115). The macros keep their size, so the channels between them grow by more than
 that ratio.
 
 .. list-table::
@@ -740,30 +741,30 @@ that ratio.
 
    * - Region (x from the west core edge)
      - Contents
-   * - 0 to 25.8 um
+   * - 0 to 25.4 um
      - Four lane bands stacked south to north, lane 0 southmost, each a quarter of
-       the core height (36.8 um). The lane buffer is flush with the west edge at the
+       the core height (36.2 um). The lane buffer is flush with the west edge at the
        top of its band, in MY with its pins facing east. The lane pins and rx flops
        use the rest of the band's west edge. The write data, the core-side
-       synchronizers and deskew lie in the 18.9 um east of the lane buffers.
-   * - 25.8 to 77.4 um
+       synchronizers and deskew lie in the 18.4 um east of the lane buffers.
+   * - 25.4 to 76.1 um
      - Corner-turn banks, two flush with the north edge and two with the south edge,
        each pair facing a common channel (MY on the west, R0 on the east). Write
        staging and window reads sit in the middle band.
-   * - 77.4 to 126.6 um
+   * - 76.1 to 124.5 um
      - fft64 with its delay macro on the south edge, bin_select, gain_table,
        apb_regs under the APB pins, the core root gate under core_clk.
-   * - 126.6 to 185.3 um
+   * - 124.5 to 182.3 um
      - Stitch banks X flush with the north edge and Y with the south edge, four per
        edge in two face-to-face pairs.
-   * - 185.3 um to the east edge
+   * - 182.3 um to the east edge
      - ifft1024 delay macros in pipeline order (spans 32, 64 and 128 on the north
        edge, 256 and 512 on the south edge), stream_out at the east edge.
 
 Macros use R0 or MY only and sit flush with the north, south or west core edge.
 Every macro of this kit has its signal pins on its west side in R0, so MY is used
-where the pins must face east. The positions below are those of the 545-row
-outline, with x measured from the west core edge to the macro's west side.
+where the pins must face east. The positions below are those of the 536-row
+outline (run r7), with x measured from the west core edge to the macro's west side.
 
 .. list-table::
    :header-rows: 1
@@ -783,65 +784,65 @@ outline, with x measured from the west core edge to the macro's west side.
      - 2
      - north and south
      - MY
-     - 24.95
+     - 24.52
    * - corner-turn banks 1 and 3
      - 2
      - north and south
      - R0
-     - 55.24
+     - 54.32
    * - fft64 delay 32
      - 1
      - south
      - R0
-     - 83.86
+     - 82.51
    * - stitch banks 0 and 4
      - 2
      - north and south
      - MY
-     - 122.42
+     - 120.42
    * - stitch banks 1 and 5
      - 2
      - north and south
      - R0
-     - 140.94
+     - 138.67
    * - stitch banks 2 and 6
      - 2
      - north and south
      - MY
-     - 150.44
+     - 147.96
    * - stitch banks 3 and 7
      - 2
      - north and south
      - R0
-     - 168.97
+     - 166.21
    * - ifft1024 delay 32
      - 1
      - north
      - R0
-     - 187.00
+     - 183.98
    * - ifft1024 delay 64
      - 1
      - north
      - R0
-     - 201.85
+     - 198.56
    * - ifft1024 delay 128
      - 1
      - north
      - R0
-     - 219.24
+     - 215.68
    * - ifft1024 delay 256
      - 1
      - south
      - R0
-     - 185.87
+     - 182.84
    * - ifft1024 delay 512
      - 1
      - south
      - R0
-     - 211.95
+     - 208.49
 
 Each macro needs a channel on its pin side wide enough for about five hold buffers
-per input pin. The channels as placed are listed below. A soft blockage 6 um deep
+per input pin. The channels as placed in run r7 are listed below. A soft blockage 6 um deep
 covers the mouth of every channel in front of the west pin edge of an R0 macro,
 from the macro to its west neighbour, at the end that opens into the core. There
 are 12 of them.
@@ -853,23 +854,23 @@ are 12 of them.
    * - Channel
      - Width (um)
    * - lane buffers to corner-turn banks 0 and 2
-     - 18.9
+     - 18.4
    * - corner-turn pairs
-     - 13.6
+     - 13.1
    * - corner-turn banks 1 and 3 to the fft64 delay
-     - 11.9
+     - 11.5
    * - stitch pairs
-     - 10.2
+     - 9.9
    * - stitch bank 3 to ifft1024 delay 32
-     - 9.7
-   * - ifft1024 delay 32 to delay 64
-     - 8.8
-   * - ifft1024 delay 64 to delay 128
-     - 9.0
-   * - stitch bank 7 to ifft1024 delay 256
-     - 8.5
-   * - ifft1024 delay 256 to delay 512
      - 9.4
+   * - ifft1024 delay 32 to delay 64
+     - 8.5
+   * - ifft1024 delay 64 to delay 128
+     - 8.8
+   * - stitch bank 7 to ifft1024 delay 256
+     - 8.3
+   * - ifft1024 delay 256 to delay 512
+     - 8.9
 
 Signals route on M2 to M7, clocks on M4 to M7. Tap cells (TAPCELL_ASAP7_75t_L)
 stand 50 um apart in a row with neighbouring rows offset by 25 um, so no cell is
@@ -888,7 +889,8 @@ table). That analysis feeds each rail over all of its M7 pin shapes, as the chip
 grid above the block would.
 
 Pins sit on M4 on the west and east sides and on M5 on the north and south sides,
-at least eight tracks apart. Positions are from the west or south core edge.
+at least eight tracks apart. Positions are from the west or south core edge, as placed
+in run r7.
 
 .. list-table::
    :header-rows: 1
@@ -899,18 +901,18 @@ at least eight tracks apart. Positions are from the west or south core edge.
      - Count
    * - West
      - lane<n>_data, lane<n>_ctrl, lane<n>_marker, rx_clk<n>, rx_rst_n<n>, within
-       17.0 um starting 1 um above the south end of each lane band
+       17.4 um starting 1 um above the south end of each lane band
      - 84 (21 per lane)
    * - North
      - core_clk and core_rst_n within 1 um of the centre, APB with pclk and presetn
-       from 85.7 to 117.6 um
+       from 83.8 to 115.7 um
      - 2 + 84
    * - East
      - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tready,
        within 15 um of mid-height
      - 37
    * - South
-     - test_mode, scan_en, scan_in, scan_out, from 106.1 to 116.5 um
+     - test_mode, scan_en, scan_in, scan_out, from 104.5 to 114.9 um
      - 28
 
 
@@ -1130,6 +1132,57 @@ measures the signal-to-noise ratio of the noise case against a float model of th
 chain, 43.2 dB with unity gains against a budget of 41.8 dB.
 
 
+Scan
+====
+
+Every register is a scan flop (SDFHx1, which has only QN, so the data inverts at each
+stage), and the thirteen chains of section Level, clocks and modes each stay within
+one clock domain. The core domain is cut into eight strips of equal flop count from
+west to east, one chain each. Each lane and pclk has one chain of its own. The scan
+ports are on the south edge with their buffers fixed at the pins.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 to 7
+     - core_clk
+     - 1,111 or 1,112
+     - scan_in[0..7], scan_out[0..7]
+   * - 8 to 11
+     - rx_clk0 to rx_clk3
+     - 46
+     - scan_in[8..11], scan_out[8..11]
+   * - 12
+     - pclk
+     - 75
+     - scan_in[12], scan_out[12]
+
+The chains are built in two steps. After placement the scan stage gives each chain
+its flops and stitches them by location, as a serpentine through the strip. After
+the clock tree the tree stage keeps each chain's flops and orders them again by
+their clock arrival at FF, latest first. Arrivals are grouped in bins of 6 ps, and
+within a bin the leaf buffers follow each other along the strip, as do the flops
+under each leaf. A chain never ends on the first stage of a synchronizer.
+
+A shift hop holds when the launch clock arrival, the clock-to-QN and the wire
+exceed the capture clock arrival, the hold time and the 10 ps of hold uncertainty.
+Ordered by location, a hop often runs from an early leaf to a late one, and the hold
+repair then fills it with delay buffers. In release 1.1 (run r6) 2,918 of the 4,728
+hold buffers sat on 2,707 hops from a flop to the next scan input, with no other
+load behind them (runs/r6/cell_classes.txt). Ordered by arrival, a hop stays under
+one leaf or runs from a later leaf to an earlier one, and no later than 6 ps within a
+bin. Because such a hop is launched and captured under the same part of the tree, its
+skew moves little when the tree is routed, so the global-route stage repairs scan
+inputs to the tree stage's 10 ps of hold margin and every other endpoint to 15 ps. On
+run r6's tree, with its hold buffers removed, 1,725 of the 9,150 scan inputs fell
+under 15 ps with the chains ordered by arrival and 38 under 10 ps, against 3,129 and
+633 in location order (placement parasitics, FF).
+
 Timing margins
 ==============
 
@@ -1177,6 +1230,56 @@ stitch buffer and the fan-out of the inverse path's enable are the core paths
 closest to the 1.0 ns period. Their slack is measured at each stage of the flow and
 recorded in the run table. The read enable path has not yet been timed after
 routing.
+
+
+Area, power and hold targets
+============================
+
+Release 1.2 recovers the area and power that release 1.1 (run r6) gave to hold
+buffers and to a core larger than its 54%, and keeps every target of release 1.1.
+Each figure is measured the same way on both runs, by ``make cell-classes`` and
+``make clock-figures`` on the final layout, with power from sign-off's tables at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Run r6
+   * - Hold buffers on scan-only hops
+     - at most 729, a quarter of run r6's
+     - 2,918
+   * - Standard-cell area, taps and tie cells included
+     - below run r6's
+     - 10,772.3 um\ :sup:`2`
+   * - Standard-cell power, full load and idle
+     - below run r6's
+     - 39.93 and 0.589 mW
+   * - Clock tree power, full load
+     - below run r6's
+     - 10.54 mW
+   * - SLVT share of the cells
+     - at most 35%
+     - 10.67%
+   * - Utilization of the final layout
+     - 53.5 to 54.5%
+     - 52.9%
+   * - Aspect ratio of the die
+     - 1.600 within 1%
+     - 1.600
+   * - Hold at SS and FF at sign-off, both modes
+     - at least +5 ps
+     - +4.6 ps at FF
+   * - Setup at SS, both modes
+     - positive, no negative slack
+     - +19.5 ps
+   * - m_axis_tready setup at SS
+     - positive
+     - +21.7 ps
+
+The hold limit is the margin that flat timing at the chip needs, because it reads hold
+inside a block 4 to 6 ps worse than the block alone.
 
 
 Hand-off views

@@ -33,7 +33,10 @@ set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  puts $dump "I\t[$inst getName]\t[$master getName]\t[$master getType]\t$area"
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  puts $dump "I\t[$inst getName]\t[$master getName]\t[$master getType]\t$area\t$x\t$y"
   incr count
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
