@@ -121,3 +121,6 @@ for {set chain 0} {$chain < 13} {incr chain} {
   puts "chain $chain: [llength $order] flops under [dict size $leaves] leaves in [dict size $bins] bins"
 }
 close $record
+
+# the edits leave the placement parasitics stale, which repair refuses (EST-0104)
+estimate_parasitics -placement
