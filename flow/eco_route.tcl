@@ -130,11 +130,52 @@ puts $record [join [lsort [dict keys $nets]] \n]
 close $record
 
 # global and detailed route
+# A pin beside the rerouted nets can lose its access points although its own net kept its wires, and the
+# router then stops on it with DRT-1231 (run r7, the SE pin of u_apb_regs.core_request, no net of which
+# was freed). The pin's name is read from this stage's log, the nets of its cell and of every cell within
+# the reach lose their wires too, and the router runs again.
 global_route -end_incremental
-detailed_route \
-  -output_drc $reports/${tag}_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+set log [file join [file dirname $::env(OUTPUT_DB)] logs [file rootname [file tail $::env(OUTPUT_DB)]].log]
+set blocked {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    break
+  }
+  set handle [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set found {}
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst ne "NULL" && [lsearch -exact $blocked $pin] < 0} {
+      lappend found $inst
+      lappend blocked $pin
+    }
+  }
+  if {$attempt > 3 || ![llength $found]} {
+    write_db [file rootname $::env(OUTPUT_DB)]-failed.odb
+    error $message
+  }
+  set freed 0
+  foreach inst $found {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock] || [$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach \
+        || [$other_box yMin] > [$box yMax] + $reach || [$other_box yMax] < [$box yMin] - $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [llength $found] pins without access, $freed more nets freed"
+}
 if {![design_is_routed]} {
   write_db [file rootname $::env(OUTPUT_DB)]-failed.odb
   error "unrouted nets remain after the ECO"

@@ -73,6 +73,16 @@ reported it at 8.0 ps by its own estimate, but no buffer went onto that net and 
 reads 4.6 ps. The cause was not found in this session. The final layout sits 1.1 points under the
 54% of the outline; a core of about 538 rows would land nearer and was not built.
 
+## Releases
+
+Tags do not travel with every checkout, so this table is the lasting pointer. Each release is
+rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layout was built from.
+
+| Release | Layout built from | Recorded in | Run |
+|---|---|---|---|
+| 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
+| 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
+
 ## Hand-off views
 
 | View | Make target | Path |
