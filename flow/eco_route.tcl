@@ -130,20 +130,20 @@ puts $record [join [lsort [dict keys $nets]] \n]
 close $record
 
 # global and detailed route
-# A pin beside the rerouted nets can lose its access points although its own net kept its wires, and the
-# router then stops on it with DRT-1231 (run r7, the SE pin of u_apb_regs.core_request, no net of which
-# was freed). The pin's name is read from this stage's log, the nets of its cell and of every cell within
-# the reach lose their wires too, and the router runs again.
+# A pin can lose every access point to the wires kept around it, and the router then stops on it with
+# DRT-1231 (run r7, the SE pin of u_apb_regs.core_request, 18 um from the nearest new cell and with none of
+# its nets freed). The router's output is kept, the nets of the named pin's cell and of every cell within
+# the reach lose their wires, and the router runs again.
 global_route -end_incremental
-set log [file join [file dirname $::env(OUTPUT_DB)] logs [file rootname [file tail $::env(OUTPUT_DB)]].log]
 set blocked {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set handle [open $log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
   set found {}
   foreach {line pin} $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
