@@ -12,25 +12,38 @@ synthesis and the project's own Tcl stages.
 
 ![routed layout, run r6](runs/r6/layout.png)
 
-The picture is the final layout of run r6 (cells blue, flops darker, macros grey, soft blockages pink).
+The picture is the final layout of run r6, release 1.1 (cells blue, flops darker, macros grey, soft
+blockages pink). The routed layout of run r7, before its cell ECO, is in runs/r7/layout.png.
 
 ## Status
 
-Release 1.1 is run r6, built from commit 660926c in a clean checkout by one `make signoff THREADS=14
-SIGNOFF_FLAGS=--record`. Before the sign-off step the checkout was moved to commit cbb4afe, which
-changes only the view scripts, the view check and documents, so the views and own checks at the end
-of that command are those of the release. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29
-groups passed, the die-area goal among them), every own check passes with the view check and the
-top check among them, signoff/pending is empty, and `signoff run signoff/ipfb.toml --release` on the
-same layout gave SIGNOFF PASS as well (30 groups passed, the recorded figures among them;
-runs/r6/release.txt). Release 1.1 fixes the hand-off views at
-their cause: every port has its buffer fixed beside its pin, and the Liberty views carry the block's
-derates and are written for each mode and corner. A small top routed around the abstract times the
-same as the block's netlist and SPEF within 0.9 ps at every port. Release 1.1 is tagged
-release-1.1 on the commit that records run r6. Release 1.0 is run r5 (tag
-release-1.0, commit fcc27ad). The RTL is frozen at commit d842d74 (design specification, section RTL
-freeze). The run records are runs/r6.rst and runs/r5.rst, and each figure below names the run it
-comes from.
+Release 1.1 (run r6) is the current signed-off release. It is rebuilt from commit 660926c by one
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean checkout, as the table of releases below
+gives. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the die-area goal among
+them), every own check passes with the view check and the top check among them, signoff/pending is
+empty, and `signoff run signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30
+groups passed, the recorded figures among them; runs/r6/release.txt). The RTL is frozen at commit
+d842d74 (design specification, section RTL freeze). Each figure below names the run it comes from.
+
+The flow at this commit builds the candidate for release 1.2, which recovers area and power without an
+RTL change: the scan chains are ordered by clock leaf after the tree, scan inputs are repaired to
+10 ps of hold at global route, the cell ECO reads its extraction again after repair, and the outline
+is 536 rows (238.5 x 149.0 um). Its first run, r7, routed the block with 0 violations but did not reach
+the final layout: the cell ECO's detailed route stopped on DRT-1231 at a pin that no edit had touched,
+and the retry was still running when this commit was made (runs/r7.rst). Release 1.2 is therefore not
+signed off, and none of its targets is met by a sign-off figure yet.
+
+| Release 1.2 target (design specification, section Area, power and hold targets) | Run r6, final | Run r7, routed, before the cell ECO | State |
+|---|---|---|---|
+| Hold buffers on scan-only hops at most 729, a quarter of run r6's | 2,918 on 2,707 hops | 71 on 61 hops | open, no final layout |
+| Standard-cell area below run r6's | 10,772.3 um² | 10,566.6 um² | open, no final layout |
+| Standard-cell power, full load and idle, below run r6's | 39.93 / 0.589 mW | not measured | open |
+| Clock tree power below run r6's | 10.54 mW | not measured; the core_clk tree has 2.324 pF against 2.199 pF | open, likely missed |
+| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.09%, 1.600 | open, no final layout |
+| Hold at SS and FF at least +5 ps at sign-off, both modes | +4.6 ps at FF | +5.6 ps by the flow, 8.1 ps after the cell ECO's repair | open, no sign-off |
+| Setup at SS positive, TNS 0, m_axis_tready positive | +19.5 ps, m_axis_tready +21.7 ps | +14.8 ps by the flow | open, no sign-off |
+
+The table below is release 1.1's.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -66,12 +79,12 @@ at the pins, buffer trees for high-fanout nets, the trunk clock tree, routing an
 the whole sign-off, the own checks, the hand-off views for each mode and corner with the block's
 derates, a top that proves them, and the integration notes.
 
-Open: the hold margin at FF is +4.6 ps at sign-off, 0.4 ps under the 5 ps that the flow keeps for
-flat timing at the chip (flow/eco_hold.tcl). The worst path is a shift path from the core reset
-synchronizer's first stage to the scan input of u_core_regs.read_data[18]. The cell ECO's repair
-reported it at 8.0 ps by its own estimate, but no buffer went onto that net and the routed layout
-reads 4.6 ps. The cause was not found in this session. The final layout sits 1.1 points under the
-54% of the outline; a core of about 538 rows would land nearer and was not built.
+Open: release 1.2 (above). On release 1.1 the hold margin at FF is +4.6 ps at sign-off, 0.4 ps under
+the 5 ps that the flow keeps for flat timing at the chip. Its cause was found on run r6's databases:
+the cell ECO's repair backed a buffer out on its slew guard and left the driver's net on the
+placement estimate, which read the path 9.7 ps better than its extraction. The fix is in the flow at
+this commit and has run once (run r7's cell ECO reported 8.1 ps with 9 buffers), but not through to
+sign-off. The final layout of release 1.1 sits 1.1 points under the 54% of its outline.
 
 ## Releases
 
@@ -82,6 +95,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
+| 1.2 | not released; run r7 unfinished (runs/r7.rst) | | r7 |
 
 ## Hand-off views
 
@@ -129,6 +143,9 @@ channels the stitched band is 100 MHz and a lane carries two slots.
 | `make check-top` | routes a small top around the abstract and times it from the views and flat, port by port (Own checks, section Top-level check) |
 | `make port-nets` | length and capacitance of every port net of the final layout against the view's pin capacitance |
 | `make signoff` | the whole sign-off run on the final layout, then the views and the own checks (`make views own-checks`) |
+| `make cell-classes RUN=rN` | hold buffers by the pin they protect, scan-only hops, the scan hop length, and standard-cell count, area and power at TT by class, of a finished run (`--no-power` in flow/cell_classes.py for a layout without sign-off) |
+| `make clock-figures` | clock tree cells, sinks, routed wire, capacitance and power per domain of the final layout |
+| `make interface-slack RUN=rN` | worst slack per interface at sign-off and the top check's abstract less flat range per port group |
 | `make handoff-figures` | outline, pin spans, supply straps, obstructions and the Liberty port and clock figures of the views in build/ipfb/views, into build/handoff_figures.txt |
 
 The test command is `make ci`, called by `.ci/run`, which installs what it needs and runs with an
@@ -170,9 +187,15 @@ cache folder.
 - The cell ECO stage (5_3_eco) routes only the nets it frees, but the detailed router still passes
   over the whole block: two hold buffers took 27.5 minutes and 29.4 GB on run r4. It has been
   proven on hold buffers only, not on a functional change.
-- 3,216 of the 4,851 hold buffers of run r4 sit ahead of scan inputs, because the chains are
-  stitched by location before the clock tree is built. Stitching them again by leaf buffer after
-  the tree would save most of them.
+- On run r6, 2,918 of the 4,728 hold buffers sat on scan-only hops, because the chains were
+  stitched by location before the clock tree was built. With the chains ordered by clock leaf after
+  the tree and a 10 ps scan-input margin, run r7 had 71 of 1,828 there before its cell ECO. The
+  scan hops grew from 20.7 to 33.4 mm in all (cell centres), and the core_clk tree from 15.56 mm
+  and 2.199 pF to 16.23 mm and 2.324 pF, with 17 far-sink buffers against 2. The cause of the tree's
+  growth was not analysed.
+- The cell ECO's detailed route on run r7 stopped on DRT-1231 at the SE pin of
+  u_apb_regs.core_request, 18 um from the nearest new cell. Its retry frees that cell's nets and
+  its neighbours' and routes again; it was not seen to work before this commit.
 - The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
   it again by threshold flavour on the extracted layout (core_clk skew 69.4 ps before, 60.6 ps
   after, run r4).
