@@ -36,7 +36,9 @@ before it.
        found and the stage stopped at the same point
    * - 08:15
      - fd0ff36
-     - the cell ECO again, with the router's output teed into the retry; still running
+     - the cell ECO again, with the router's output teed into the retry. The router
+       stopped on the same pin at 08:47, the retry freed 63 more nets around
+       u_apb_regs.core_request and started the router again, which was still running
        when this record was written
 
 Commits 1648458, cb30663 and fd0ff36 change only flow/scan_restitch.tcl (one parasitics
@@ -148,7 +150,8 @@ Not met and not checked
   analysed. Clock power was not measured, and the target of less clock tree power
   than run r6's is likely missed on this layout.
 - The scan hops are 12.8 mm longer in all.
-- The cell ECO's retry on DRT-1231 was not seen to work on the routed layout. The teed
-  router output was checked only on an error raised by hand.
+- The cell ECO's retry on DRT-1231 found the pin and routed again, but that second route
+  had not finished when this record was written, so it is not known whether the freed
+  nets cure the missing access point.
 - At 5_2_eco the final utilization is expected at about 54.1%, which lies inside the
   53.5 to 54.5% target, but the final layout was not reached.
