@@ -37,9 +37,11 @@ before it.
    * - 08:15
      - fd0ff36
      - the cell ECO again, with the router's output teed into the retry. The router
-       stopped on the same pin at 08:47, the retry freed 63 more nets around
-       u_apb_regs.core_request and started the router again, which was still running
-       when this record was written
+       stopped on the same pin at 08:47, and the retry freed 63 more nets around
+       u_apb_regs.core_request and routed again. That route passed the pin but stopped in
+       its second optimization pass at 09:07 on another, the D pin of
+       u_corner_turn.u_reader.buffer[1][24], and the retry freed 70 nets there and
+       started a third route, which was still running when this record was written
 
 Commits 1648458, cb30663 and fd0ff36 change only flow/scan_restitch.tcl (one parasitics
 estimate) and flow/eco_route.tcl (the retry), besides documents, measurement scripts
@@ -150,8 +152,9 @@ Not met and not checked
   analysed. Clock power was not measured, and the target of less clock tree power
   than run r6's is likely missed on this layout.
 - The scan hops are 12.8 mm longer in all.
-- The cell ECO's retry on DRT-1231 found the pin and routed again, but that second route
-  had not finished when this record was written, so it is not known whether the freed
-  nets cure the missing access point.
+- The cell ECO's retry on DRT-1231 cured the first pin, but the next route stopped on
+  another pin in the same pass, so freeing the nets around one pin at a time may not
+  converge within the four attempts the stage allows. Freeing every wire and keeping
+  the guides is the fallback that was not tried.
 - At 5_2_eco the final utilization is expected at about 54.1%, which lies inside the
   53.5 to 54.5% target, but the final layout was not reached.

@@ -30,8 +30,8 @@ RTL change: the scan chains are ordered by clock leaf after the tree, scan input
 10 ps of hold at global route, the cell ECO reads its extraction again after repair, and the outline
 is 536 rows (238.5 x 149.0 um). Its first run, r7, routed the block with 0 violations but did not reach
 the final layout: the cell ECO's detailed route stopped on DRT-1231 at a pin that no edit had touched,
-and its retry, which frees the nets around that pin, was routing again when this commit was made
-(runs/r7.rst). Release 1.2 is therefore not
+and its retry, which frees the nets around each such pin, was on its third route when this commit
+was made (runs/r7.rst). Release 1.2 is therefore not
 signed off, and none of its targets is met by a sign-off figure yet.
 
 | Release 1.2 target (design specification, section Area, power and hold targets) | Run r6, final | Run r7, routed, before the cell ECO | State |
@@ -195,8 +195,10 @@ cache folder.
   and 2.199 pF to 16.23 mm and 2.324 pF, with 17 far-sink buffers against 2. The cause of the tree's
   growth was not analysed.
 - The cell ECO's detailed route on run r7 stopped on DRT-1231 at the SE pin of
-  u_apb_regs.core_request, 18 um from the nearest new cell. Its retry found the pin, freed 63 nets
-  of that cell and its neighbours and routed again, but that route had not finished at this commit.
+  u_apb_regs.core_request, 18 um from the nearest new cell. Its retry freed 63 nets around that
+  pin and routed again, which passed the pin but stopped in the same pass on another (the D pin of
+  u_corner_turn.u_reader.buffer[1][24]); a third route was running at this commit. One pin at a time
+  may not converge, and freeing every wire while keeping the guides was not tried.
 - The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
   it again by threshold flavour on the extracted layout (core_clk skew 69.4 ps before, 60.6 ps
   after, run r4).
