@@ -20,6 +20,12 @@ with the block's derates for each mode and corner. Tables that still name run r5
 outline, pins and Liberty figures from a set of views, and runs/r6/handoff_figures.txt
 holds them for run r6.
 
+The design specification already describes the next release, which is not yet signed
+off. Its die is 238.5 x 149.0 um (536 rows), the pins keep their sides at new positions
+and its scan chains are ordered by clock leaf (design specification, sections Floorplan
+and Scan). A chip built on release 1.1 uses the outline, pins and figures of these
+notes.
+
 Clocks
 ======
 
@@ -806,8 +812,8 @@ Known limits
   can read hold inside a block worse, and this path has 0.4 ps less (runs/r6.rst).
 - m_axis_tready keeps only 21.7 ps of setup margin at SS on run r6.
 - The final layout of run r6 fills 52.9% of its core against the 54% that the
-  outline was sized for (runs/r6/floorplan_final.txt). A core of about 538 rows would
-  come nearer and was not built.
+  outline was sized for (runs/r6/floorplan_final.txt). The next release draws its
+  outline with 536 rows for 54.1% (design specification, section Floorplan).
 - At SS the maximum clock tree paths of the run r6 Liberty views end 21.1 ps
   (core_clk), 14.1 ps (rx_clk0) and 14.5 ps (pclk) before the latest register
   arrivals of runs/r6/clock_tree.txt. The clock tree check times every input through
