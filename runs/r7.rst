@@ -1,5 +1,5 @@
 ===================================================================
-Run r7: scan chains by clock leaf and a 536-row outline (unfinished)
+Run r7: scan chains by clock leaf and a 536-row outline, signed off
 ===================================================================
 
 Run r7 was meant as the release run of release 1.2. It began from a clean clone of
@@ -158,3 +158,26 @@ Not met and not checked
   the guides is the fallback that was not tried.
 - At 5_2_eco the final utilization is expected at about 54.1%, which lies inside the
   53.5 to 54.5% target, but the final layout was not reached.
+
+Outcome at the end
+------------------
+
+The third route of the cell ECO finished, and the command at fd0ff36 ended with exit
+status 0 at about 10:30 (2 h 21 min for this last start, peak 31.2 GB). Sign-off gave
+SIGNOFF PASS, 29 groups passed (runs/r7/signoff.txt), and every own check passed:
+final floorplan at 54.09% of 33,885 um\ :sup:`2` (runs/r7/floorplan_final.txt), Gray
+buses, clock trees, scan flush of 13 chains, power ratio 1.6%, the four views and
+the top check (227 ports, 4 cases). runs/signoff.csv is this run's record. Sign-off's
+figures: setup SS +14.6 ps func, +371.6 ps shift; hold SS +15.0, TT +9.9, FF +7.9 ps in
+both modes; standard-cell power 39.93 mW at full load (r6 39.93) and 0.62 mW idle (r6
+0.59); clock power 10.62 mW (r6 10.54); cell area 10,369.1 um\ :sup:`2` by sign-off's
+count (r6 10,572.6); die 35,540.7 um\ :sup:`2`; IR drop 2.05%; clock skew 47.4 ps, port
+skew 28.5 ps, clock slew 45.2 ps. The layout picture is now the final layout.
+
+Not run: ``signoff run --release`` on this layout, ``make cell-classes``,
+``make clock-figures`` and ``make interface-slack`` on the final layout, and the
+integration notes and views tables for run r7. Missed against release 1.2's targets
+by these figures: clock tree power (10.62 against 10.54 mW) and idle standard-cell
+power (0.62 against 0.59 mW); full-load standard-cell power is equal, not below. The
+sections above were written while the run was still going; this section supersedes
+their statements that it had not finished.

@@ -31,8 +31,11 @@ RTL change: the scan chains are ordered by clock leaf after the tree, scan input
 is 536 rows (238.5 x 149.0 um). Its first run, r7, routed the block with 0 violations but did not reach
 the final layout: the cell ECO's detailed route stopped on DRT-1231 at a pin that no edit had touched,
 and its retry, which frees the nets around each such pin, was on its third route when this commit
-was made (runs/r7.rst). Release 1.2 is therefore not
-signed off, and none of its targets is met by a sign-off figure yet.
+was made (runs/r7.rst). The run then finished:
+SIGNOFF PASS with every own check passing (runs/r7.rst, section Outcome at the end), hold +7.9 ps at FF,
+setup +14.6 ps at SS, 54.09% final. The release run, the area and power tables by class on the final
+layout and the integration notes for run r7 were not done, so release 1.2 is not yet declared; clock
+tree power (10.62 against 10.54 mW) and idle power (0.62 against 0.59 mW) miss their targets.
 
 | Release 1.2 target (design specification, section Area, power and hold targets) | Run r6, final | Run r7, routed, before the cell ECO | State |
 |---|---|---|---|
