@@ -125,6 +125,7 @@
       "+test=workload",
       "+test=peak",
       "+test=backpressure",
+      "+test=stall",
       "+test=skew",
       "+test=resets",
       "+test=sleep",

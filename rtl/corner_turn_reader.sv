@@ -11,14 +11,10 @@ module corner_turn_reader
   input  logic                   restart,
   input  logic [LANES-1:0]       bank_busy,
   input  logic [LANES-1:0][63:0] read_data,
-  input  logic                   x_set_free,
-  input  logic                   y_set_free,
+  input  logic                   pass_abandoned,
   output logic                   read_enable,
   output logic [1:0]             read_bank,
   output logic [7:0]             read_address,
-  output logic                   pass_start,
-  output logic                   pass_commit,
-  output logic                   pass_abort,
   output logic                   pair_dropped,
   output logic                   sample_valid,
   output logic                   sample_first,
@@ -40,12 +36,10 @@ module corner_turn_reader
   logic [1:0] pass_phase;
   logic begin_pass;
   logic drop_window;
-  logic commit;
-  logic abort;
   logic finish;
 
-  assign begin_pass = window_complete & ~active & x_set_free;
-  assign drop_window = window_complete & (active | ~x_set_free);
+  assign begin_pass = window_complete & ~active;
+  assign drop_window = window_complete & active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,26 +56,21 @@ module corner_turn_reader
         pass_phase <= window_phase;
         base <= window_base;
       end
-      if (finish | abort) begin
+      if (finish) begin
         active <= 1'b0;
       end
-      if (restart | drop_window | abort) begin
+      if (restart | drop_window | pass_abandoned) begin
         fresh_pending <= 1'b1;
       end
     end
   end
 
+  // a pass always ends before the next window can complete, so the two kinds of drop never meet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_start <= 1'b0;
-      pass_commit <= 1'b0;
-      pass_abort <= 1'b0;
       pair_dropped <= 1'b0;
     end else begin
-      pass_start <= begin_pass;
-      pass_commit <= commit;
-      pass_abort <= abort;
-      pair_dropped <= drop_window | abort;
+      pair_dropped <= drop_window | pass_abandoned;
     end
   end
 
@@ -97,7 +86,7 @@ module corner_turn_reader
 
   // writes always own their bank, so a read waits for a cycle in which its bank is not written
   assign read_bank = issue_block[1:0];
-  assign read_enable = reading & (reserved != 3'(DEPTH)) & ~bank_busy[read_bank] & ~abort;
+  assign read_enable = reading & (reserved != 3'(DEPTH)) & ~bank_busy[read_bank];
   assign read_address = issue_row + {3'd0, issue_offset};
 
   always_ff @(posedge clk) begin
@@ -110,11 +99,6 @@ module corner_turn_reader
     end else if (begin_pass) begin
       reading <= 1'b1;
       issue_offset <= window_base;
-    end else if (abort) begin
-      reading <= 1'b0;
-      issue_block <= '0;
-      issue_word <= '0;
-      issue_row <= '0;
     end else if (read_enable) begin
       issue_word <= issue_word + 4'd1;
       issue_offset <= (issue_offset == 5'(RING_WORDS - 1)) ? 5'd0 : issue_offset + 5'd1;
@@ -144,10 +128,6 @@ module corner_turn_reader
       inflight_bank <= '0;
       reserved <= '0;
       tail <= '0;
-    end else if (abort) begin
-      inflight <= 1'b0;
-      reserved <= '0;
-      tail <= '0;
     end else begin
       inflight <= read_enable;
       inflight_bank <= read_bank;
@@ -173,9 +153,7 @@ module corner_turn_reader
   logic [63:0] head_word;
   logic [15:0] sample;
 
-  assign commit = streaming & out_pol & (out_channel == '0) & (out_sample == '0) & y_set_free;
-  assign abort = streaming & out_pol & (out_channel == '0) & (out_sample == '0) & ~y_set_free;
-  assign emit = streaming & ~abort;
+  assign emit = streaming;
   assign pop = emit & (&out_sample[1:0]);
   assign finish = emit & out_pol & (&out_sample) & (out_channel == 5'(CHANNELS - 1));
   assign head_word = buffer[out_sample[3:2]];
@@ -187,7 +165,7 @@ module corner_turn_reader
       out_sample <= '0;
       out_channel <= '0;
       out_pol <= 1'b0;
-    end else if (finish | abort) begin
+    end else if (finish) begin
       streaming <= 1'b0;
       out_sample <= '0;
       out_channel <= '0;

@@ -194,11 +194,7 @@ module ipfb
   );
 
   // corner turn
-  logic x_set_free;
-  logic y_set_free;
-  logic pass_start;
-  logic pass_commit;
-  logic pass_abort;
+  logic pass_abandoned;
   logic sample_valid;
   logic sample_first;
   logic [7:0] sample_re;
@@ -217,11 +213,7 @@ module ipfb
     .word          (word),
     .word_marker   (word_marker),
     .discontinuity (deskew_discontinuity),
-    .x_set_free    (x_set_free),
-    .y_set_free    (y_set_free),
-    .pass_start    (pass_start),
-    .pass_commit   (pass_commit),
-    .pass_abort    (pass_abort),
+    .pass_abandoned (pass_abandoned),
     .sample_valid  (sample_valid),
     .sample_first  (sample_first),
     .sample_re     (sample_re),
@@ -323,9 +315,6 @@ module ipfb
   ) u_stitch_buffer (
     .clk         (core_gclk),
     .rst_n       (core_reset_n),
-    .pass_start  (pass_start),
-    .pass_commit (pass_commit),
-    .pass_abort  (pass_abort),
     .write_valid (stitch_write_valid),
     .write_pol   (stitch_write_pol),
     .write_bin   (stitch_write_bin),
@@ -333,8 +322,7 @@ module ipfb
     .write_im    (stitch_write_im),
     .write_last  (stitch_write_last),
     .write_fresh (stitch_write_fresh),
-    .x_set_free  (x_set_free),
-    .y_set_free  (y_set_free),
+    .pass_abandoned (pass_abandoned),
     .enable      (stream_enable),
     .out_valid   (spectrum_valid),
     .out_first   (spectrum_first),

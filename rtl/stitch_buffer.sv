@@ -5,9 +5,6 @@ module stitch_buffer
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pass_start,
-  input  logic        pass_commit,
-  input  logic        pass_abort,
   input  logic        write_valid,
   input  logic        write_pol,
   input  logic [9:0]  write_bin,
@@ -16,8 +13,7 @@ module stitch_buffer
   input  logic        write_last,
   input  logic        write_fresh,
   input  logic        enable,
-  output logic        x_set_free,
-  output logic        y_set_free,
+  output logic        pass_abandoned,
   output logic        out_valid,
   output logic        out_first,
   output logic [15:0] out_re,
@@ -38,6 +34,31 @@ module stitch_buffer
     end
   end
 
+  // set ownership, index 0 is X and 1 is Y
+  logic [1:0] claimed;
+  logic [1:0] written;
+  logic [1:0] fresh;
+  logic committed;
+  logic [1:0] ready;
+  logic release_set;
+
+  assign ready[0] = claimed[0] && written[0] && committed;
+  assign ready[1] = claimed[1] && written[1];
+
+  // A pass claims each set at its first write into it. A set whose last sample is consumed in that cycle counts
+  // as free, because the write reaches the banks one cycle later.
+  logic [1:0] open;
+  logic owned;
+  logic first_write;
+  logic set_free;
+  logic accept;
+  logic abandon;
+
+  assign first_write = write_valid && !open[write_pol];
+  assign set_free = !claimed[write_pol] || (release_set && out_meta.pol == write_pol);
+  assign accept = first_write ? set_free && (owned || !write_pol) : owned;
+  assign abandon = first_write && !set_free && (owned || !write_pol);
+
   // registered write request
   logic write_pending;
   logic write_done;
@@ -50,9 +71,11 @@ module stitch_buffer
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_done <= 1'b0;
+      pass_abandoned <= 1'b0;
     end else begin
-      write_pending <= write_valid;
-      write_done <= write_valid && write_last;
+      write_pending <= write_valid && accept;
+      write_done <= write_valid && write_last && accept;
+      pass_abandoned <= abandon;
     end
   end
 
@@ -65,16 +88,17 @@ module stitch_buffer
     end
   end
 
-  // set ownership, index 0 is X and 1 is Y
-  logic [1:0] claimed;
-  logic [1:0] written;
-  logic [1:0] fresh;
-  logic committed;
-  logic [1:0] ready;
-  logic release_set;
-
-  assign ready[0] = claimed[0] && written[0] && committed;
-  assign ready[1] = claimed[1] && written[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= '0;
+      owned <= 1'b0;
+    end else if (write_valid) begin
+      open[write_pol] <= !write_last;
+      if (first_write) begin
+        owned <= accept;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,36 +107,27 @@ module stitch_buffer
       fresh <= '0;
       committed <= 1'b0;
     end else begin
-      // a late write_last of an abandoned pass finds X unclaimed and is ignored
-      if (write_done && claimed[write_bank[2]]) begin
+      if (release_set) begin
+        claimed[out_meta.pol] <= 1'b0;
+      end
+
+      if (write_done) begin
         written[write_bank[2]] <= 1'b1;
         fresh[write_bank[2]] <= write_fresh_q;
       end
 
-      if (pass_start) begin
-        claimed[0] <= 1'b1;
-        written[0] <= 1'b0;
-        committed <= 1'b0;
+      // X is read only once Y is claimed too, and an abandoned pass gives X back unread
+      if (first_write && accept) begin
+        claimed[write_pol] <= 1'b1;
+        written[write_pol] <= 1'b0;
+        committed <= write_pol;
       end
 
-      if (pass_commit) begin
-        committed <= 1'b1;
-        claimed[1] <= 1'b1;
-        written[1] <= 1'b0;
-      end
-
-      if (pass_abort) begin
+      if (abandon && write_pol) begin
         claimed[0] <= 1'b0;
-      end
-
-      if (release_set) begin
-        claimed[out_meta.pol] <= 1'b0;
       end
     end
   end
-
-  assign x_set_free = !claimed[0];
-  assign y_set_free = !claimed[1];
 
   // bit-reversed reader, X frame then Y frame
   logic active;

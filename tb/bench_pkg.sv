@@ -2,7 +2,7 @@
 package bench_pkg;
 
   typedef enum int {HALTED, RATE, PEAK, BURST} pace_t;
-  typedef enum int {READY, GAPS, HOLD} ready_t;
+  typedef enum int {READY, GAPS, HOLD, STALL} ready_t;
 
   int failures = 0;
   bit keep_going = 0;

@@ -661,6 +661,40 @@ module ipfb_tb;
     end
   endtask
 
+  // One stall per pair, from the transfer of its first word. Up to the backpressure slack nothing may be dropped,
+  // and one longer stall must drop the next pair alone.
+  task automatic run_stall();
+    logic [31:0] dropped;
+    rx_ns = '{6.39936, 6.40050, 6.39990, 6.40020};
+    lane_offset = '{0.0, 11.3, 5.9, 17.2};
+    load_case("noise");
+    reset_all();
+    stream.stall_cycles = 1185;
+    stream.ready_mode = STALL;
+    lanes_go(RATE, 0);
+    wait_last_pair(5, 40_000.0);
+
+    // one stall above the slack, on pair 6, which must cost pair 7
+    stream.drops_allowed = 1;
+    stream.stall_cycles = 1400;
+    wait_word(1);
+    stream.stall_cycles = 1185;
+    expect_register(DROPPED, 0);
+    expect_event(EVENT_DROP, 0);
+    wait_all_pairs();
+
+    read_register(DROPPED, dropped);
+    note($sformatf("DROPPED = %0d after a 1400-cycle stall", dropped));
+    if (dropped != 1) begin
+      fail($sformatf("a single 1400-cycle stall gave DROPPED = %0d, expected 1", dropped));
+    end
+    expect_event(EVENT_DROP, 1);
+    if (stream.fresh_pairs != 2 || stream.drop_gaps != 1) begin
+      fail($sformatf("%0d fresh pairs and %0d drop gaps, expected 2 and 1", stream.fresh_pairs, stream.drop_gaps));
+    end
+    expect_register(PAIRS_SENT, pairs_total - 1);
+  endtask
+
   // Lanes start in the rx period that begins with lane 0's edge, so lane 1 (1.5 ns later) is late by exactly
   // the given number of words against lane 0 and early against lanes 2 and 3.
   task automatic skew_start(input int index, input int words);
@@ -1405,6 +1439,7 @@ module ipfb_tb;
       "workload":       run_workload();
       "peak":           run_peak();
       "backpressure":   run_backpressure();
+      "stall":          run_stall();
       "skew":           run_skew();
       "resets":         run_resets();
       "sleep":          run_sleep();

@@ -37,6 +37,8 @@ module stream_checker (
   ready_t ready_mode = READY;
   logic [31:0] lfsr = 32'h1234_5678;
   int gap_left = 0;
+  int stall_cycles = 0;
+  bit stall_now = 0;
 
   int last_pair = NONE;
   int word_index = 0;
@@ -238,7 +240,9 @@ module stream_checker (
       end
     end
 
+    stall_now = 0;
     if (armed && (since_reset < 8 || since_reset >= 64 && rst_n) && tvalid && tready) begin
+      stall_now = word_index == 0;
       take_word();
     end
 
@@ -260,6 +264,18 @@ module stream_checker (
           tready = 1'b0;
         end else if (lfsr[3:0] == 4'd0) begin
           gap_left = int'(lfsr[10:8]) % 6;
+          tready = 1'b0;
+        end else begin
+          tready = 1'b1;
+        end
+      end
+      // low for stall_cycles cycles from the transfer of each pair's first word
+      STALL: begin
+        if (stall_now) begin
+          gap_left = stall_cycles;
+        end
+        if (gap_left > 0) begin
+          gap_left--;
           tready = 1'b0;
         end else begin
           tready = 1'b1;
