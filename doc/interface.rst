@@ -257,7 +257,10 @@ four markers are at the heads fails the alignment:
 For a test, a skew of s words means that the leading lane writes its marker word s
 data words before the last lane writes its own, with every lane writing a data word
 on every edge and the lane clocks in phase. A skew of 20 words (128 ns) is absorbed
-with about 4 ns of margin in lane clock phase, and one of 21 words is reported.
+with about 4 ns of margin in lane clock phase, and one of 21 words is reported. With
+the lane clocks out of phase, the skew is the time from the leading lane's marker
+word to the last lane's. Up to 132 ns (20 words and 4 ns) is absorbed, from 134.4 ns
+(21 words) it is reported, and in between either outcome is allowed.
 
 While locked, a read in which the four marker bits differ, or any word that follows
 a dropped word, is a loss of deskew. The lock is lost, EVENTS bit 1 is set,
@@ -285,15 +288,16 @@ Each of the following events is a discontinuity:
 
 * the start after a core reset,
 * silence,
-* a dropped frame pair,
 * a lane reset,
 * a loss of deskew,
 * a skew failure,
 * a marker out of place.
 
 After a discontinuity, open windows are discarded, the first window begins at the
-next marker with k = 0, and the next frame pair sent carries the fresh mark. A
-discontinuity in the same core cycle as a word group drops that group.
+next marker with k = 0, and the first pair of a window that begins after it carries
+the fresh mark. A discontinuity in the same core cycle as a word group drops that
+group. A dropped frame pair only marks the next pair fresh, and the windows and k go
+on.
 
 
 Spectrum, gain and rotation
@@ -347,8 +351,8 @@ Stream format
    * - m_axis_tuser[0]
      - polarization, 0 for X and 1 for Y
    * - m_axis_tuser[1]
-     - fresh, set on every sample of both frames of the first pair after a
-       discontinuity
+     - fresh, set on every sample of both frames of the first pair of a window that
+       begins after a discontinuity, and of the next pair sent after a dropped pair
    * - m_axis_tlast
      - set on the last sample of each frame
 
@@ -357,10 +361,10 @@ in pairs, the X frame of a window and then its Y frame. A transfer takes place o
 every core_clk edge where m_axis_tvalid and m_axis_tready are both high. Once
 m_axis_tvalid is high, m_axis_tdata, m_axis_tuser and m_axis_tlast hold until the
 transfer. m_axis_tvalid may be low between any two samples. m_axis_tready low stalls
-the inverse transform. A stall longer than the backpressure slack (design
-specification, section Rates and sizes) makes the forward pass find its stitch set
-in use, and that frame pair is dropped whole. A partial frame is never sent, except
-when a core reset cuts one off.
+the inverse transform. Stalls that add up to no more than the backpressure slack in
+a pair (design specification, section Rates and sizes) drop nothing. A longer stall
+makes the next forward pass find its stitch set in use, and that frame pair is
+dropped whole. A partial frame is never sent, except when a core reset cuts one off.
 
 
 Register map
@@ -496,13 +500,16 @@ Requests that meet
      - A word is read only after its write pointer has crossed, and an entry is
        written again only after its read pointer has crossed back, so an entry is
        never written and read in one cycle.
-   * - Window complete while the X stitch set is still being read
-     - the window is dropped: DROPPED and EVENTS bit 2, next pair fresh, k advanced
-   * - Pass reaches its Y half while the Y set is still being read
-     - The pass is abandoned. No Y block is sent, the X set is released without
-       being read, DROPPED and EVENTS bit 2 are set, and the next pair is fresh.
-   * - Window complete in the cycle that the X set is released
-     - passed or dropped, the order is free, and either way it is counted
+   * - First bin of a pass reaches the X stitch set while the set is still being read
+     - The pair is dropped. No bin of the pass is written, DROPPED is incremented,
+       EVENTS bit 2 is set, the next pair is fresh and k is advanced.
+   * - First Y bin of a pass reaches the Y stitch set while the set is still being
+       read
+     - The pass is abandoned. Its Y bins are not written, its X set is released
+       without being read, DROPPED is incremented, EVENTS bit 2 is set and the next
+       pair is fresh.
+   * - First bin of a pass in the cycle that the last sample of its set is read
+     - the set is free and the pass keeps it
    * - Inverse transform reading set X while the pass writes set Y
      - different sets, no effect on each other
    * - Core reset while a core access waits
@@ -536,13 +543,13 @@ ignored. Each reset is synchronized by two flops in its own domain.
        after the reset is fresh.
    * - rx_rst_n<n>
      - Lane n drops its words and clears its write pointer. The core holds the lane
-       reset pending (STATUS bit 2, EVENTS bit 4) until it has flushed all four lane
-       buffers (design specification, section Deskew), and also until the lane's
-       own reset has been released and the release has crossed into the core. The
-       lanes are unlocked and the open windows discarded. Windows that were
-       complete may still be sent. The lanes realign on the next marker, and the
-       first pair after it is fresh. A lane reset while the core clock is stopped
-       wakes it.
+       reset pending (STATUS bit 2 while pending, and EVENTS bit 4 once when it
+       becomes pending) until it has flushed all four lane buffers (design
+       specification, section Deskew), and also until the lane's own reset has been
+       released and the release has crossed into the core. The lanes are unlocked
+       and the open windows discarded. Windows that were complete may still be sent.
+       The lanes realign on the next marker, and the first pair after it is fresh. A
+       lane reset while the core clock is stopped wakes it.
    * - presetn
      - apb_pready is 0 while the synchronized reset is active, and the request level
        returns to 0. The core's gains and state are kept. apb_irq is not specified
@@ -565,7 +572,9 @@ An access in the first cycle after a reset ends is served as follows:
 * After rx_rst_n<n> rises, words are written once the synchronized reset has ended
   and the lane no longer sees the core reset state. A marker that arrives before the
   core has flushed the buffers is lost with them, and the lanes then align on the
-  marker after it.
+  marker after it. If the flush ends while the markers of one time step are
+  arriving, the lanes that kept theirs may report a skew failure, and all four lanes
+  align on the marker after it.
 
 
 Idle, silence and the clock gate
@@ -573,11 +582,13 @@ Idle, silence and the clock gate
 
 Idle means that the lanes are up and send idle characters without data words.
 Silence is detected in the corner turn, apart from the clock gate. After a number of
-core cycles without a deskewed word, the silence threshold, it discards its open
-windows, sets EVENTS bit 3 and marks the next pair fresh, also while the pipeline
-is busy or stalled. The threshold depends on the number of slots S per lane, because
-a lane that sends each 48-step frame as one burst leaves a longer gap at fewer
-slots (design specification, section Rates and sizes).
+core cycles without a word group passed on by deskew (a group that a loss of deskew
+discards does not count), the silence threshold, it discards its open windows, sets
+EVENTS bit 3 and marks the next pair fresh, also while the pipeline is busy or
+stalled. The count also runs while the lanes realign, so a realignment longer than
+the threshold also sets EVENTS bit 3. The threshold depends on the number of slots S
+per lane, because a lane that sends each 48-step frame as one burst leaves a longer
+gap at fewer slots (design specification, section Rates and sizes).
 
 .. list-table::
    :header-rows: 1

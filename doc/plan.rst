@@ -111,6 +111,7 @@ period of 3,240 ns and the output rate do not depend on ``CHANNELS``.
      - Peak window interval (cycles)
      - Gap after a one-frame burst (cycles)
      - Ring (samples)
+     - Backpressure slack (cycles)
    * - 8
      - 2
      - 37.9%
@@ -119,6 +120,7 @@ period of 3,240 ns and the output rate do not depend on ``CHANNELS``.
      - 1,229
      - 2,011
      - 128
+     - 1,192
    * - 9 to 12
      - 3
      - 56.9%
@@ -127,6 +129,7 @@ period of 3,240 ns and the output rate do not depend on ``CHANNELS``.
      - 1,843
      - 1,397
      - 128
+     - 1,192
    * - 13 to 16
      - 4
      - 75.9%
@@ -135,6 +138,7 @@ period of 3,240 ns and the output rate do not depend on ``CHANNELS``.
      - 2,458
      - 782
      - 128
+     - 1,192
    * - 17 and 18
      - 5
      - 94.8%
@@ -143,13 +147,24 @@ period of 3,240 ns and the output rate do not depend on ``CHANNELS``.
      - 3,072
      - 168
      - 112
+     - 1,128 and 1,064
 
 The inverse transform always needs 2,048 cycles per pair. At 12 channels or fewer
 the peak window interval is shorter than that, so input sent without idle
 characters for long periods drops pairs. At 8 channels a window completes every
-1,229 cycles at peak input while the X set of the previous pair is still being
-read, so every other window is dropped and a pair leaves every 2,458 cycles. The
-specified rate gives 3,240 cycles per window at every size, with no drop.
+1,229 cycles at peak input, and its pass reaches the X set while the previous pair
+is still being read from it, so every other pass is dropped and a pair leaves every
+2,458 cycles. The specified rate gives 3,240 cycles per window at every size, with
+no drop.
+
+The backpressure slack is the longest stall of m_axis_tready per pair at the
+specified rate that drops nothing. A set may be written from the cycle after its
+last sample is read, and a pass first writes each set at the same point of every
+window. Up to 16 channels the Y read, which ends 2,048 cycles after the X read
+starts, binds, and the slack is 3,240 - 2,048. At 17 and 18 channels the Y set is
+complete only at the end of the pass's Y half (64 x ``CHANNELS`` cycles), which
+outlasts the 1,024-cycle X read, so the slack is 3,240 - 1,024 - 64 x ``CHANNELS``.
+The lane clocks move the completion of a window by up to one lane word (6.4 ns).
 
 A lane may send each 48-step frame as one burst. The gap that this leaves sets the
 silence threshold, which therefore depends on S (``ipfb_pkg::silence_cycles``, see
@@ -387,11 +402,13 @@ bin_select places the kept bins in the stitch set of their polarization. The
 inverse transform reads the X set in bit-reversed order as soon as it is complete
 while the pass writes the Y set, so a read and a write never meet in one set.
 
-A pass starts only when the X set is free, that is when the inverse transform has
-finished reading the previous X frame. Otherwise the window is dropped. At the start
-of the Y half the pass commits if the Y set is free and is abandoned otherwise, so
-a frame pair is always sent whole or not at all. The outcomes at the ports are
-given in the interface specification, section Requests that meet.
+A pass starts whenever a window completes and no pass is running. The stitch buffer
+judges each set at the pass's first write into it. A set is free if the inverse
+transform has consumed its last sample by that cycle. A pass whose X set is still
+being read is dropped, and one whose Y set is still being read is abandoned and
+releases its X set unread, so a frame pair is always sent whole or not at all. The
+outcomes at the ports are given in the interface specification, section Requests
+that meet.
 
 
 Deskew
@@ -457,19 +474,26 @@ pass must also end before the next window completes.
      - 3 words (768 cycles)
      - 12 steps (768 cycles)
 
-pass_start is raised when the pass claims the X set, pass_commit in the same cycle
-as the first Y sample, and pass_abort and pair_dropped in the cycle in which that
-sample would have been sent. sample_meta is constant over a whole block. busy is
-high while any window is open, and also from the first group after reset or after
-the last silence pulse until the next silence pulse. The root gate therefore never
-closes before silence has discarded the open windows.
+A pass always runs to its end, since the stitch buffer, not the reader, decides
+whether its bins are kept. pass_abandoned comes from the stitch buffer in the cycle
+after the first write into a set that is still being read. It marks the next pass
+fresh and raises pair_dropped in the next cycle. A window that completes while a
+pass runs is dropped too, which the lane rates never allow, since a pass takes 128 x
+``CHANNELS`` cycles and a window at peak input 153.6 x ``CHANNELS`` cycles or more.
+sample_meta is constant over a whole block. busy is high while any window is open,
+and also from the first group after reset or after the last silence pulse until the
+next silence pulse. The root gate therefore never closes before silence has
+discarded the open windows.
 
 
 Stitch buffer and inverse path
 ------------------------------
 
-The X set is read once it has both its write_last (polarization 0) and pass_commit.
-A late X write_last after pass_abort is ignored. The Y set is read once its
+A pass claims a set with its first write into it. A set whose last sample is
+consumed in that cycle counts as free, because the write reaches the banks one
+cycle later. Without a claim the pass's writes to that set are masked, and a pass
+that loses its X set keeps neither set. The X set is read once it has its write_last
+(polarization 0) and the same pass has claimed the Y set. The Y set is read once its
 write_last (polarization 1) arrives. The fresh flag of a set is taken from
 write_fresh with write_last. A set is released only when the inverse transform has
 consumed its last sample.
