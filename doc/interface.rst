@@ -362,9 +362,10 @@ every core_clk edge where m_axis_tvalid and m_axis_tready are both high. Once
 m_axis_tvalid is high, m_axis_tdata, m_axis_tuser and m_axis_tlast hold until the
 transfer. m_axis_tvalid may be low between any two samples. m_axis_tready low stalls
 the inverse transform. Stalls that add up to no more than the backpressure slack in
-a pair (design specification, section Rates and sizes) drop nothing. A longer stall
-makes the next forward pass find its stitch set in use, and that frame pair is
-dropped whole. A partial frame is never sent, except when a core reset cuts one off.
+a pair less 7 cycles (design specification, section Rates and sizes) drop nothing. A
+longer stall makes the next forward pass find its stitch set in use, and that frame
+pair is dropped whole. A partial frame is never sent, except when a core reset cuts
+one off.
 
 
 Register map

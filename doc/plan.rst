@@ -164,7 +164,8 @@ window. Up to 16 channels the Y read, which ends 2,048 cycles after the X read
 starts, binds, and the slack is 3,240 - 2,048. At 17 and 18 channels the Y set is
 complete only at the end of the pass's Y half (64 x ``CHANNELS`` cycles), which
 outlasts the 1,024-cycle X read, so the slack is 3,240 - 1,024 - 64 x ``CHANNELS``.
-The lane clocks move the completion of a window by up to one lane word (6.4 ns).
+The lane clocks move the completion of a window by up to one lane word (6.4 ns), so
+a stall of up to the slack less 7 cycles drops nothing.
 
 A lane may send each 48-step frame as one burst. The gap that this leaves sets the
 silence threshold, which therefore depends on S (``ipfb_pkg::silence_cycles``, see

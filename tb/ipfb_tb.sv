@@ -661,15 +661,23 @@ module ipfb_tb;
     end
   endtask
 
-  // One stall per pair, from the transfer of its first word. Up to the backpressure slack nothing may be dropped,
-  // and one longer stall must drop the next pair alone.
+  // Above 16 channels the Y set is complete only at the end of the pass's Y half.
+  function automatic int backpressure_slack();
+    return (channels <= 16) ? 3240 - 2048 : 3240 - 1024 - 64 * channels;
+  endfunction
+
+  // One stall per pair, from the transfer of its first word. Up to the backpressure slack less one lane word nothing
+  // may be dropped, and one longer stall must drop the next pair alone.
   task automatic run_stall();
     logic [31:0] dropped;
+    int stall;
     rx_ns = '{6.39936, 6.40050, 6.39990, 6.40020};
     lane_offset = '{0.0, 11.3, 5.9, 17.2};
     load_case("noise");
     reset_all();
-    stream.stall_cycles = 1185;
+    stall = backpressure_slack() - 7;
+    note($sformatf("stall of %0d cycles per pair", stall));
+    stream.stall_cycles = stall;
     stream.ready_mode = STALL;
     lanes_go(RATE, 0);
     wait_last_pair(5, 40_000.0);
@@ -678,7 +686,7 @@ module ipfb_tb;
     stream.drops_allowed = 1;
     stream.stall_cycles = 1400;
     wait_word(1);
-    stream.stall_cycles = 1185;
+    stream.stall_cycles = stall;
     expect_register(DROPPED, 0);
     expect_event(EVENT_DROP, 0);
     wait_all_pairs();
