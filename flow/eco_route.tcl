@@ -136,6 +136,7 @@ close $record
 # the reach lose their wires, and the router runs again.
 global_route -end_incremental
 set blocked {}
+set all_freed 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
@@ -152,9 +153,24 @@ for {set attempt 1} {1} {incr attempt} {
       lappend blocked $pin
     }
   }
-  if {$attempt > 3 || ![llength $found]} {
+  if {$all_freed} {
     write_db [file rootname $::env(OUTPUT_DB)]-failed.odb
     error $message
+  }
+
+  # After two retries, or on a failure that names no new pin, every signal wire goes and the router starts
+  # again from the kept guides, since freeing one pin at a time need not converge.
+  if {$attempt >= 3 || ![llength $found]} {
+    set all_freed 1
+    set freed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "eco: route attempt $attempt stopped, all $freed routed nets freed"
+    continue
   }
   set freed 0
   foreach inst $found {
