@@ -9,12 +9,13 @@ module corner_turn_tb;
   localparam int BLOCKS = 2 * CHANNELS;
   localparam int FRAME_STEPS = MARKER_STEPS / 4;
 
-  typedef enum int {FULL, REDUCED, BURST} rate_t;
+  typedef enum int {FULL, REDUCED, BURST, FAST} rate_t;
 
   typedef struct {
     int align;
     int k;
     longint cycle;
+    bit fresh;
   } window_t;
 
   logic clk = 1'b0;
@@ -23,11 +24,7 @@ module corner_turn_tb;
   logic [LANES-1:0][15:0] word = '0;
   logic word_marker = 1'b0;
   logic discontinuity = 1'b0;
-  logic x_set_free = 1'b1;
-  logic y_set_free = 1'b1;
-  logic pass_start;
-  logic pass_commit;
-  logic pass_abort;
+  logic pass_abandoned = 1'b0;
   logic sample_valid;
   logic sample_first;
   logic [7:0] sample_re;
@@ -40,25 +37,21 @@ module corner_turn_tb;
   corner_turn #(
     .CHANNELS (CHANNELS)
   ) dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .word_valid    (word_valid),
-    .word          (word),
-    .word_marker   (word_marker),
-    .discontinuity (discontinuity),
-    .x_set_free    (x_set_free),
-    .y_set_free    (y_set_free),
-    .pass_start    (pass_start),
-    .pass_commit   (pass_commit),
-    .pass_abort    (pass_abort),
-    .sample_valid  (sample_valid),
-    .sample_first  (sample_first),
-    .sample_re     (sample_re),
-    .sample_im     (sample_im),
-    .sample_meta   (sample_meta),
-    .busy          (busy),
-    .pair_dropped  (pair_dropped),
-    .silence       (silence)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .word_valid     (word_valid),
+    .word           (word),
+    .word_marker    (word_marker),
+    .discontinuity  (discontinuity),
+    .pass_abandoned (pass_abandoned),
+    .sample_valid   (sample_valid),
+    .sample_first   (sample_first),
+    .sample_re      (sample_re),
+    .sample_im      (sample_im),
+    .sample_meta    (sample_meta),
+    .busy           (busy),
+    .pair_dropped   (pair_dropped),
+    .silence        (silence)
   );
 
   always #1 clk = ~clk;
@@ -162,12 +155,14 @@ module corner_turn_tb;
       end
       if (w == GROUPS - 1 && aligned && serial - align >= FORWARD_POINTS - 1
           && (serial - align - (FORWARD_POINTS - 1)) % FRAME_STEPS == 0) begin
-        windows.push_back('{align, (serial - align - (FORWARD_POINTS - 1)) / FRAME_STEPS, cycle});
+        windows.push_back('{align, (serial - align - (FORWARD_POINTS - 1)) / FRAME_STEPS, cycle, expect_fresh});
+        expect_fresh = 1'b0;
       end
 
       case (rate)
         FULL: gap = full_rate_gap();
         REDUCED: gap = 7 + int'($urandom_range(7));
+        FAST: gap = 4;
         default: gap = (w == groups - 1) ? (GROUPS * 32 + 4) / 5 - GROUPS + 1 : 1;
       endcase
       empty = gap - 1;
@@ -201,12 +196,13 @@ module corner_turn_tb;
   // checker
   int resolved = 0;
   int passes = 0;
-  int commits = 0;
-  int aborts = 0;
+  int abandons = 0;
+  int abandons_sent = 0;
   int drops = 0;
   int silences = 0;
   bit running = 1'b0;
   bit streaming = 1'b0;
+  bit abandon_due = 1'b0;
   int pass_align;
   int pass_k;
   bit pass_fresh;
@@ -249,32 +245,24 @@ module corner_turn_tb;
         end
       end
 
-      // window outcomes
-      if (windows.size() > 0 && cycle - windows[0].cycle > 8) begin
+      // window outcomes, a pass is seen at its first sample 11 cycles after the window
+      if (windows.size() > 0 && cycle - windows[0].cycle > 12) begin
         fail($sformatf("window k=%0d completed at %0d without a pass or drop", windows[0].k, windows[0].cycle));
         void'(windows.pop_front());
       end
-      if (pass_abort) begin
-        if (!pair_dropped) begin
-          fail("pass_abort without pair_dropped");
+      if (abandon_due) begin
+        if (pair_dropped) begin
+          abandons++;
+        end else begin
+          fail("pass_abandoned without pair_dropped");
         end
-        if (!running || !streaming || block != CHANNELS || position != 0) begin
-          fail("pass_abort outside the start of the Y half");
-        end
-        if (y_set_free) begin
-          fail("pass_abort with the Y set free");
-        end
-        running = 1'b0;
-        streaming = 1'b0;
-        aborts++;
         expect_fresh = 1'b1;
-        last_pass_end = cycle;
       end else if (pair_dropped) begin
         if (windows.size() == 0) begin
-          fail("pair_dropped without a complete window");
+          fail("pair_dropped without a complete window or an abandoned pass");
         end else begin
-          if (x_set_free && !running) begin
-            fail("window dropped with the X set free and no pass running");
+          if (!running && last_pass_end < windows[0].cycle) begin
+            fail("window dropped with no pass running");
           end
           void'(windows.pop_front());
         end
@@ -282,19 +270,16 @@ module corner_turn_tb;
         resolved++;
         expect_fresh = 1'b1;
       end
-      if (pass_start) begin
+      abandon_due = pass_abandoned;
+      if (sample_valid && !running) begin
         if (windows.size() == 0) begin
-          fail("pass_start without a complete window");
+          fail("pass without a complete window");
         end else begin
-          if (!x_set_free || running) begin
-            fail("pass_start with the X set taken or a pass running");
-          end
           pass_align = windows[0].align;
           pass_k = windows[0].k;
+          pass_fresh = windows[0].fresh;
           void'(windows.pop_front());
         end
-        pass_fresh = expect_fresh;
-        expect_fresh = 1'b0;
         running = 1'b1;
         streaming = 1'b0;
         block = 0;
@@ -302,55 +287,42 @@ module corner_turn_tb;
         passes++;
         resolved++;
       end
-      if (pass_commit && !(sample_valid && block == CHANNELS && position == 0)) begin
-        fail("pass_commit away from the first Y sample");
-      end
 
       // blocks
       if (sample_valid) begin
-        if (!running) begin
-          fail("sample outside a pass");
-        end else begin
-          int c;
-          int pol;
-          logic [15:0] expected;
-          c = block % CHANNELS;
-          pol = block / CHANNELS;
-          expected = value(c, pol, pass_align + FRAME_STEPS * pass_k + position);
-          if ({sample_re, sample_im} !== expected) begin
-            fail($sformatf("k=%0d c=%0d pol=%0d n=%0d: got %h expected %h",
-                           pass_k, c, pol, position, {sample_re, sample_im}, expected));
-          end
-          if (sample_first !== (position == 0)) begin
-            fail($sformatf("sample_first=%b at n=%0d", sample_first, position));
-          end
-          if (sample_meta.channel != 5'(c) || sample_meta.pol != pol[0]
-              || sample_meta.frame_phase != 2'(pass_k) || sample_meta.fresh != pass_fresh
-              || sample_meta.last_block != (c == CHANNELS - 1)) begin
-            fail($sformatf("meta %p for k=%0d c=%0d pol=%0d fresh=%0b", sample_meta, pass_k, c, pol, pass_fresh));
-          end
-          if (block == CHANNELS && position == 0) begin
-            if (!pass_commit) begin
-              fail("first Y sample without pass_commit");
-            end
-            commits++;
-          end
-          if (!busy) begin
-            fail("busy low during a pass");
-          end
-          streaming = 1'b1;
-          position++;
-          if (position == FORWARD_POINTS) begin
-            position = 0;
-            block++;
-            if (block == BLOCKS) begin
-              running = 1'b0;
-              streaming = 1'b0;
-              last_pass_end = cycle;
-            end
+        int c;
+        int pol;
+        logic [15:0] expected;
+        c = block % CHANNELS;
+        pol = block / CHANNELS;
+        expected = value(c, pol, pass_align + FRAME_STEPS * pass_k + position);
+        if ({sample_re, sample_im} !== expected) begin
+          fail($sformatf("k=%0d c=%0d pol=%0d n=%0d: got %h expected %h",
+                         pass_k, c, pol, position, {sample_re, sample_im}, expected));
+        end
+        if (sample_first !== (position == 0)) begin
+          fail($sformatf("sample_first=%b at n=%0d", sample_first, position));
+        end
+        if (sample_meta.channel != 5'(c) || sample_meta.pol != pol[0]
+            || sample_meta.frame_phase != 2'(pass_k) || sample_meta.fresh != pass_fresh
+            || sample_meta.last_block != (c == CHANNELS - 1)) begin
+          fail($sformatf("meta %p for k=%0d c=%0d pol=%0d fresh=%0b", sample_meta, pass_k, c, pol, pass_fresh));
+        end
+        if (!busy) begin
+          fail("busy low during a pass");
+        end
+        streaming = 1'b1;
+        position++;
+        if (position == FORWARD_POINTS) begin
+          position = 0;
+          block++;
+          if (block == BLOCKS) begin
+            running = 1'b0;
+            streaming = 1'b0;
+            last_pass_end = cycle;
           end
         end
-      end else if (streaming && !pass_abort) begin
+      end else if (streaming) begin
         fail($sformatf("gap in a pass at block %0d sample %0d", block, position));
         streaming = 1'b0;
       end
@@ -371,13 +343,21 @@ module corner_turn_tb;
   endtask
 
   task automatic wait_pass_start();
-    do begin
+    int target;
+    target = passes + 1;
+    while (passes < target) begin
       @(posedge clk);
-    end while (!pass_start);
+    end
   endtask
 
+  // a run takes under 200,000 cycles, and a scenario can wait forever once the device goes wrong
+  initial begin
+    repeat (1000000) @(posedge clk);
+    $fatal(1, "corner_turn_tb timed out");
+  end
+
   task automatic check_idle_outputs(input string where);
-    if (pass_start || pass_commit || pass_abort || sample_valid || pair_dropped || silence || busy) begin
+    if (sample_valid || pair_dropped || silence || busy) begin
       fail($sformatf("control output high %s", where));
     end
   endtask
@@ -400,24 +380,31 @@ module corner_turn_tb;
     rate = BURST;
     wait_windows(3);
 
-    $display("X set taken");
+    // Steps of GROUPS * 4 cycles complete the next window while the pass runs. Traffic stops with the step after
+    // it, because further steps would overwrite the window being read.
+    $display("window during a pass");
     rate = FULL;
-    wait_pass_start();
-    @(negedge clk);
-    x_set_free = 1'b0;
-    wait_windows(2);
-    @(negedge clk);
-    x_set_free = 1'b1;
-    wait_windows(2);
+    repeat (2) begin
+      wait_pass_start();
+      rate = FAST;
+      wait_windows(1);
+      traffic = 1'b0;
+      rate = FULL;
+      wait (!running);
+      traffic = 1'b1;
+      wait_windows(1);
+    end
 
-    $display("Y set taken");
-    wait_pass_start();
-    @(negedge clk);
-    y_set_free = 1'b0;
-    wait (pass_abort);
-    @(posedge clk);
-    @(negedge clk);
-    y_set_free = 1'b1;
+    $display("passes abandoned");
+    repeat (3) begin
+      wait_pass_start();
+      @(negedge clk);
+      repeat ($urandom_range(BLOCKS * FORWARD_POINTS - 4)) @(negedge clk);
+      pass_abandoned = 1'b1;
+      @(negedge clk);
+      pass_abandoned = 1'b0;
+      abandons_sent++;
+    end
     wait_windows(2);
 
     $display("discontinuity during a pass");
@@ -478,9 +465,9 @@ module corner_turn_tb;
       fail("complete windows left unresolved");
     end
 
-    $display("CHANNELS=%0d passes=%0d commits=%0d aborts=%0d drops=%0d silences=%0d cycles=%0d",
-             CHANNELS, passes, commits, aborts, drops, silences, cycle);
-    if (errors == 0 && aborts == 1 && silences == 3 && drops == 2) begin
+    $display("CHANNELS=%0d passes=%0d abandons=%0d drops=%0d silences=%0d cycles=%0d",
+             CHANNELS, passes, abandons, drops, silences, cycle);
+    if (errors == 0 && abandons == abandons_sent && silences == 3 && drops == 2) begin
       $display("PASS");
     end else begin
       $display("FAIL errors=%0d", errors);

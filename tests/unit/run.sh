@@ -92,7 +92,7 @@ fi
 if selected stitch_buffer; then
   if build stitch_buffer stitch_buffer_tb; then
     run stitch_buffer stitch_buffer
-    run stitch_buffer stitch_buffer_stalls +passes=10 +stall=30 +abort=25
+    run stitch_buffer stitch_buffer_stalls +passes=10 +stall=30 +early=25
   fi
 fi
 
