@@ -125,7 +125,6 @@
       "+test=workload",
       "+test=peak",
       "+test=backpressure",
-      "+test=stall",
       "+test=skew",
       "+test=resets",
       "+test=sleep",

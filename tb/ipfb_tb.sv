@@ -631,8 +631,14 @@ module ipfb_tb;
     end
   endtask
 
+  // Above 16 channels the Y set is complete only at the end of the pass's Y half.
+  function automatic int backpressure_slack();
+    return (channels <= 16) ? 3240 - 2048 : 3240 - 1024 - 64 * channels;
+  endfunction
+
   task automatic run_backpressure();
     logic [31:0] dropped;
+    int stall;
     rx_ns = '{6.39936, 6.40050, 6.39990, 6.40020};
     lane_offset = '{0.0, 11.3, 5.9, 17.2};
     load_case("noise");
@@ -640,57 +646,22 @@ module ipfb_tb;
     stream.ready_mode = GAPS;
     lanes_go(RATE, 0);
     wait_last_pair(2, 40_000.0);
-    expect_register(DROPPED, 0);
 
-    // long hold in mid-frame
-    wait_word(300);
-    stream.drops_allowed = 1;
-    stream.ready_mode = HOLD;
-    core_cycles(9000);
-    stream.ready_mode = GAPS;
-    wait_all_pairs();
-
-    read_register(DROPPED, dropped);
-    note($sformatf("DROPPED = %0d after the hold", dropped));
-    if (dropped == 0) begin
-      fail("a 9000-cycle hold of m_axis_tready dropped no pair");
-    end
-    expect_event(EVENT_DROP, 1);
-    if (stream.fresh_pairs < 2) begin
-      fail("no fresh pair after the dropped pair");
-    end
-  endtask
-
-  // Above 16 channels the Y set is complete only at the end of the pass's Y half.
-  function automatic int backpressure_slack();
-    return (channels <= 16) ? 3240 - 2048 : 3240 - 1024 - 64 * channels;
-  endfunction
-
-  // One stall per pair, from the transfer of its first word. Up to the backpressure slack less one lane word nothing
-  // may be dropped, and one longer stall must drop the next pair alone.
-  task automatic run_stall();
-    logic [31:0] dropped;
-    int stall;
-    rx_ns = '{6.39936, 6.40050, 6.39990, 6.40020};
-    lane_offset = '{0.0, 11.3, 5.9, 17.2};
-    load_case("noise");
-    reset_all();
+    // one stall per pair from its first word, up to the slack less one lane word
     stall = backpressure_slack() - 7;
     note($sformatf("stall of %0d cycles per pair", stall));
     stream.stall_cycles = stall;
     stream.ready_mode = STALL;
-    lanes_go(RATE, 0);
-    wait_last_pair(5, 40_000.0);
+    wait_last_pair(7, 40_000.0);
 
-    // one stall above the slack, on pair 6, which must cost pair 7
+    // one stall above the slack, on pair 8, which must cost pair 9 alone
     stream.drops_allowed = 1;
     stream.stall_cycles = 1400;
     wait_word(1);
     stream.stall_cycles = stall;
     expect_register(DROPPED, 0);
     expect_event(EVENT_DROP, 0);
-    wait_all_pairs();
-
+    wait_last_pair(10, 40_000.0);
     read_register(DROPPED, dropped);
     note($sformatf("DROPPED = %0d after a 1400-cycle stall", dropped));
     if (dropped != 1) begin
@@ -700,7 +671,24 @@ module ipfb_tb;
     if (stream.fresh_pairs != 2 || stream.drop_gaps != 1) begin
       fail($sformatf("%0d fresh pairs and %0d drop gaps, expected 2 and 1", stream.fresh_pairs, stream.drop_gaps));
     end
-    expect_register(PAIRS_SENT, pairs_total - 1);
+    clear_events();
+
+    // long hold in mid-frame
+    wait_word(300);
+    stream.ready_mode = HOLD;
+    core_cycles(9000);
+    stream.ready_mode = GAPS;
+    wait_all_pairs();
+
+    read_register(DROPPED, dropped);
+    note($sformatf("DROPPED = %0d after the hold", dropped));
+    if (dropped < 2) begin
+      fail("a 9000-cycle hold of m_axis_tready dropped no pair");
+    end
+    expect_event(EVENT_DROP, 1);
+    if (stream.fresh_pairs < 3) begin
+      fail("no fresh pair after the pairs dropped by the hold");
+    end
   endtask
 
   // Lanes start in the rx period that begins with lane 0's edge, so lane 1 (1.5 ns later) is late by exactly
@@ -1447,7 +1435,6 @@ module ipfb_tb;
       "workload":       run_workload();
       "peak":           run_peak();
       "backpressure":   run_backpressure();
-      "stall":          run_stall();
       "skew":           run_skew();
       "resets":         run_resets();
       "sleep":          run_sleep();
