@@ -145,11 +145,11 @@ the core. A record of each run is in the file named in the first column.
    * - r7 (r7.rst)
      - 7f9929d, tree stage on at 1648458, cell ECO at fd0ff36
      - 8
-     - scan chains by clock leaf, 536-row outline; routed and threshold-swapped, the cell ECO unfinished, no sign-off
-     - +14.8 / 0 before the cell ECO
-     - +13.9 SS, +5.6 FF before the cell ECO
+     - scan chains by clock leaf, 536-row outline; one make signoff, finished after three routes of the cell ECO; sign-off, views and own checks pass, no release run
+     - +14.8 / 0 before the cell ECO (sign-off +14.6)
+     - +13.9 SS, +5.6 FF before the cell ECO (sign-off +15.0 SS, +7.9 FF)
      - 0
-     - 0 router markers after detailed route
+     - 0 router markers; sign-off DRC, routing and LVS pass
      - 234.1 x 144.7
-     - 54.09% before the cell ECO
-     - 80,373 cells with 6,793 taps and 580 tie cells
+     - 54.09%
+     - 80,373 cells with 6,793 taps and 580 tie cells before the cell ECO
