@@ -135,3 +135,61 @@ net timed without wire, as every net that repair adds is, so it saw those regist
 clock arrive earlier than the routed wire gives. Setup at SS is +17.3 ps. The fix,
 an estimate of the new clock net's wire ahead of hold repair, was not made, because
 the cell ECO would have had to run again.
+
+Outcome
+-------
+
+The second sign-off gave SIGNOFF PASS, 29 groups passed (runs/r8/signoff.txt), and
+runs/signoff.csv is its record.
+
+.. list-table:: Sign-off figures, run r7 against run r8
+   :header-rows: 1
+
+   * - Figure
+     - r7 (fd0ff36)
+     - r8 (3f1d4df)
+   * - Setup at SS, func / shift
+     - +14.6 / +371.6 ps
+     - +17.3 / +446.5 ps
+   * - Hold at SS / TT / FF, both modes
+     - +15.0 / +9.9 / +7.9 ps
+     - +15.7 / +3.9 / +0.7 ps
+   * - Clock pin slew at TT
+     - 45.2 ps
+     - 43.7 ps (70.1 ps before the clock buffer)
+   * - core_clk port skew at SS
+     - 28.5 ps
+     - 38.5 ps
+   * - Power at TT, workload
+     - 147.50 mW
+     - 147.86 mW
+   * - Standard cells: clock, sequential, combinational
+     - 10.62, 14.91, 14.39 mW
+     - 10.60, 14.91, 14.78 mW
+   * - Cell area (sign-off's count)
+     - 10,369.1 um\ :sup:`2`
+     - 10,502.8 um\ :sup:`2`
+   * - Cells at synthesis
+     - 72,940
+     - 74,112
+   * - Final utilization
+     - 54.09%
+     - 54.49%
+   * - IR drop VDD / VSS
+     - 2.05% / not recorded here
+     - 2.05% / 1.79%
+   * - Routed wire
+     - 392,616 um
+     - 388,419 um
+
+The worst hold path at every corner runs from u_fft64.u_twiddle16.im_pair_q[46] to
+the SI pin of u_core_clock_control.core_reset_n, behind clock_slew_0, so the hold
+target of 5 ps at FF is missed on this layout by 4.3 ps. Synthesis gave 1,172 more
+cells than for the RTL before the mend; which unit grew was not analysed. The final
+floorplan check passes at 54.49% (runs/r8/floorplan_final.txt), 0.01 points inside
+the range, and the Gray bus check passes (runs/r8/gray_bus.txt).
+
+Own checks: four-state, final floorplan, Gray buses, clock trees (core_clk skew 68.9
+ps at SS with the latest register u_core_clock_control.gate_enable at 279.9 ps,
+against 45.1 ps on run r6; runs/r8/clock_tree.txt), SLVT share 11.98% of 74,584
+cells, and the scan flush of 13 chains at 100 MHz (runs/r8/scan_flush.txt) pass.

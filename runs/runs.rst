@@ -153,3 +153,14 @@ the core. A record of each run is in the file named in the first column.
      - 234.1 x 144.7
      - 54.09%
      - 80,373 cells with 6,793 taps and 580 tie cells before the cell ECO
+   * - r8 (r8.rst)
+     - 9e4cef3, cell ECO at 3f1d4df
+     - 8
+     - release 1.2: stitch sets judged at the first write; one make signoff, cell ECO run twice (clock slew buffer); sign-off passes
+     - +17.3 / 0 (sign-off +17.3)
+     - +15.7 SS, +0.7 FF (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC, routing and LVS pass
+     - 234.1 x 144.7
+     - 54.49%
+     - 81,377 cells with taps
