@@ -193,3 +193,15 @@ Own checks: four-state, final floorplan, Gray buses, clock trees (core_clk skew 
 ps at SS with the latest register u_core_clock_control.gate_enable at 279.9 ps,
 against 45.1 ps on run r6; runs/r8/clock_tree.txt), SLVT share 11.98% of 74,584
 cells, and the scan flush of 13 chains at 100 MHz (runs/r8/scan_flush.txt) pass.
+
+The four views pass ``make check-views`` (runs/r8/views.txt), the power ratio check
+passes at 1.6% with 0.640 mW idle against 40.28 mW of standard cells at full load
+(runs/r8/power_ratio.txt), and ``make check-top`` fails with 0 misses and 4 errors
+(runs/r8/top.txt). Its abstract less flat ranges lie within -1.0 to +0.6 ps, but
+each flat session reports unannotated parasitics at u_ipfb/place2742/Y. In the final
+netlist place2742, a buffer of the placement stage, drives net2741 and nothing else,
+so the extraction has no entry for that net. Which stage took its last load away was
+not found. make stopped there, so ``make port-nets`` was started by hand, and
+``signoff run --release`` was started by hand once the sign-off had written its
+record; their outcome is in runs/r8/release.txt and runs/r8/port_nets.txt if they
+finished before the records were committed, and is otherwise not known.

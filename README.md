@@ -22,8 +22,9 @@ Release 1.2 (run r8) is the current signed-off release. Its layout was built by
 604e0c8 during detailed routing and to 3f1d4df before the cell ECO ran again, so the cell ECO and
 everything after it come from 3f1d4df (runs/r8.rst). A clean checkout of 3f1d4df rebuilds it with
 the same command. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the
-die-area goal among them), the views and own checks were still running when this was written (runs/r8.rst gives their outcome), signoff/pending is empty, and
-`signoff run signoff/ipfb.toml --release` on the same layout gave an outcome that runs/r8.rst gives (runs/r8/release.txt).
+die-area goal among them), every own check passes except the top check, which stops on a buffer output with no load in the final netlist (runs/r8.rst, 4 errors, 0 misses), signoff/pending is empty, and
+`signoff run signoff/ipfb.toml --release` on the same layout was started by hand; runs/r8.rst gives
+what it reached.
 Each figure below names the run it comes from.
 
 Release 1.2 changes the RTL in one place. The stitch buffer judges each stitch set at the forward
@@ -42,9 +43,9 @@ the end of long leaf wires.
 | Standard-cell area below run r6's | 10,572.6 um² by sign-off's count | 10,502.8 um² | met |
 | Standard-cell power at full load below run r6's | 39.93 mW | 40.28 mW (clock 10.60, sequential 14.91, combinational 14.78) | missed |
 | Clock tree power below run r6's | 10.54 mW | 10.60 mW | missed |
-| Idle standard-cell power below run r6's | 0.589 mW | see runs/r8.rst | open |
+| Idle standard-cell power below run r6's | 0.589 mW | 0.640 mW (1.6% of full load, runs/r8/power_ratio.txt) | missed |
 | Hold buffers on scan-only hops at most 729 | 2,918 | not counted on run r8 (71 on run r7 before its cell ECO) | open |
-| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | see runs/r8.rst (final floorplan check) | open until the own checks end |
+| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.49%, 1.600 (runs/r8/floorplan_final.txt) | met |
 | Clock slew at TT at most 60 ps (sign-off) | 42.6 ps | 43.7 ps | met |
 | IR drop 3% per rail | 2.15% | 2.05% VDD, 1.79% VSS | met |
 
@@ -92,7 +93,9 @@ release 1.2, under the 5 ps that the flow keeps for flat timing at the chip: the
 buffer for slow clock pins was routed after hold repair had timed its output net without wire
 (runs/r8.rst); an estimate of that net's wire ahead of repair is the fix, not yet made or run. The
 integration notes' tables are release 1.1's (run r6) and were not measured again on run r8. Clock
-tree and full-load power are above run r6's.
+tree and full-load power are above run r6's. The top check fails on release 1.2: its flat
+sessions stop on u_ipfb/place2742/Y, a placement buffer whose output net has no load and so no
+parasitics; how the load was lost was not found.
 
 ## Releases
 
