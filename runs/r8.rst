@@ -203,5 +203,6 @@ netlist place2742, a buffer of the placement stage, drives net2741 and nothing e
 so the extraction has no entry for that net. Which stage took its last load away was
 not found. make stopped there, so ``make port-nets`` was started by hand, and
 ``signoff run --release`` was started by hand once the sign-off had written its
-record; their outcome is in runs/r8/release.txt and runs/r8/port_nets.txt if they
-finished before the records were committed, and is otherwise not known.
+record. The release run gave SIGNOFF PASS, 30 groups passed, the record group's 18
+figures among them (runs/r8/release.txt), and the port nets are in
+runs/r8/port_nets.txt.

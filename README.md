@@ -23,8 +23,8 @@ Release 1.2 (run r8) is the current signed-off release. Its layout was built by
 everything after it come from 3f1d4df (runs/r8.rst). A clean checkout of 3f1d4df rebuilds it with
 the same command. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the
 die-area goal among them), every own check passes except the top check, which stops on a buffer output with no load in the final netlist (runs/r8.rst, 4 errors, 0 misses), signoff/pending is empty, and
-`signoff run signoff/ipfb.toml --release` on the same layout was started by hand; runs/r8.rst gives
-what it reached.
+`signoff run signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30 groups
+passed, the recorded figures among them; runs/r8/release.txt).
 Each figure below names the run it comes from.
 
 Release 1.2 changes the RTL in one place. The stitch buffer judges each stitch set at the forward
