@@ -106,7 +106,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | 3f1d4df (stages to detailed route from 9e4cef3, whose layout inputs differ only in the cell ECO's scripts; runs/r8.rst) | the commit that adds runs/r8/release.txt | r8 (runs/r8.rst); run r7 (runs/r7.rst) signed off an earlier candidate |
+| 1.2 | 3f1d4df (stages to detailed route from 9e4cef3, whose layout inputs differ only in the cell ECO's scripts; runs/r8.rst) | 99a9faf | r8 (runs/r8.rst); run r7 (runs/r7.rst) signed off an earlier candidate |
 
 ## Hand-off views
 
