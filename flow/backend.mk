@@ -5,11 +5,11 @@ CELL_FLAVOURS = L R SL
 .PHONY: scan cts global-route route eco finish gds views
 
 # openroad stages after placement
-$(eval $(call stage,3_1_scan,3_place,scan_stitch))
+$(eval $(call stage,3_1_scan,3_place,scan_stitch,$(PROJECT_DIR)/flow/unloaded.tcl))
 # the core tree is built below a trunk of placed buffers (runs/ct1.rst, fourth attempt: 286.9 ps of insertion
 # at global route against 428.9 ps from the stock builder); CTS_SCRIPT=cts selects the stock builder
 CTS_SCRIPT ?= cts_trunk
-$(eval $(call stage,4_cts,3_1_scan,$(CTS_SCRIPT),$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/scan_restitch.tcl))
+$(eval $(call stage,4_cts,3_1_scan,$(CTS_SCRIPT),$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/scan_restitch.tcl $(PROJECT_DIR)/flow/unloaded.tcl))
 $(eval $(call stage,5_1_grt,4_cts,global_route,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
 $(eval $(call stage,5_1_hold,5_1_grt,grt_hold,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
 $(eval $(call stage,5_route,5_1_hold,route,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
@@ -18,7 +18,7 @@ $(eval $(call stage,5_2_eco,5_route,eco,$(SDC) $(PROJECT_DIR)/flow/corners.tcl $
 ECO_EDITS ?= $(PROJECT_DIR)/flow/eco_hold.tcl
 export ECO_EDITS
 $(eval $(call stage,5_3_eco,5_2_eco,eco_route,$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(ECO_EDITS)))
-$(eval $(call stage,final,5_3_eco,finish,$(SDC) $(PROJECT_DIR)/flow/corners.tcl))
+$(eval $(call stage,final,5_3_eco,finish,$(SDC) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/unloaded.tcl))
 
 # the scan stage stitches by location and the tree stage orders each chain again by clock leaf
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_cts.odb

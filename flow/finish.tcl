@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/unloaded.tcl
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
@@ -16,6 +17,7 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 check_placement
 global_connect
+check_unloaded_cells [ord::get_db_block]
 
 # final views
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -39,6 +39,8 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/unloaded.tcl
+set vacated {}
 set record [open [file dirname $::env(OUTPUT_DB)]/scan_chains.txt w]
 for {set chain 0} {$chain < 13} {incr chain} {
 
@@ -106,11 +108,13 @@ for {set chain 0} {$chain < 13} {incr chain} {
   set previous [[$input_buffer findITerm Y] getNet]
   foreach flop $order {
     set scan_input [$flop findITerm SI]
+    lappend vacated [[$scan_input getNet] getName]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
   set output [$output_buffer findITerm A]
+  lappend vacated [[$output getNet] getName]
   $output disconnect
   $output connect $previous
 
@@ -121,6 +125,8 @@ for {set chain 0} {$chain < 13} {incr chain} {
   puts "chain $chain: [llength $order] flops under [dict size $leaves] leaves in [dict size $bins] bins"
 }
 close $record
+puts "unloaded: [remove_unloaded_drivers $block [lsort -unique $vacated]] cells removed"
+check_unloaded_cells $block
 
 # the edits leave the placement parasitics stale, which repair refuses (EST-0104)
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 read_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/unloaded.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -109,6 +110,7 @@ proc chain_end {order} {
 # Every SDFH flop has only QN, so the data inverts at each stage of a chain. The port buffers of the chains
 # were fixed beside their pins by the placement stage.
 set record [open [file dirname $::env(OUTPUT_DB)]/scan_chains.txt w]
+set vacated {}
 set chain 0
 foreach entry $chains {
   lassign $entry clock flops
@@ -124,6 +126,7 @@ foreach entry $chains {
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
+    lappend vacated [[$scan_input getNet] getName]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -136,20 +139,16 @@ foreach entry $chains {
     error "scan_out\[$chain\] has no port buffer"
   }
   set input [$buffer findITerm A]
-  set tied_net [$input getNet]
-  foreach iterm [$tied_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
+  lappend vacated [[$input getNet] getName]
   $input disconnect
-  odb::dbNet_destroy $tied_net
   $input connect $previous
 
   puts "chain $chain on $clock: [llength $order] flops, ends at [[lindex $order end 0] getName]"
   incr chain
 }
 close $record
+puts "unloaded: [remove_unloaded_drivers $block [lsort -unique $vacated]] cells removed"
+check_unloaded_cells $block
 
 # legalization
 detailed_placement

@@ -17,14 +17,14 @@ module ifft1024
   output logic        busy
 );
 
-  // local copies of the registered enable, one per group of stages
-  (* keep *) logic [3:0] advance;
+  // registered enable
+  logic advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      advance <= '0;
+      advance <= 1'b0;
     end else begin
-      advance <= {4{enable}};
+      advance <= enable;
     end
   end
 
@@ -40,7 +40,7 @@ module ifft1024
       input_valid <= 1'b0;
       input_pos <= '0;
       input_meta <= '0;
-    end else if (advance[0]) begin
+    end else if (advance) begin
       input_valid <= in_valid;
       input_pos <= (in_valid && in_first) ? 10'd0 : input_pos + 10'd1;
       if (in_valid && in_first) begin
@@ -50,7 +50,7 @@ module ifft1024
   end
 
   always_ff @(posedge clk) begin
-    if (advance[0]) begin
+    if (advance) begin
       input_re <= in_re;
       input_im <= in_im;
     end
@@ -70,7 +70,7 @@ module ifft1024
   ) u_span1 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[0]),
+    .enable    (advance),
     .in_valid  (input_valid),
     .in_pos    (input_pos),
     .in_meta   (input_meta),
@@ -98,7 +98,7 @@ module ifft1024
   ) u_span2 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[0]),
+    .enable    (advance),
     .in_valid  (span1_valid),
     .in_pos    (span1_pos),
     .in_meta   (span1_meta),
@@ -124,7 +124,7 @@ module ifft1024
   ) u_twiddle16 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[0]),
+    .enable    (advance),
     .in_valid  (span2_valid),
     .in_pos    (span2_pos),
     .in_meta   (span2_meta),
@@ -150,7 +150,7 @@ module ifft1024
   ) u_span4 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[1]),
+    .enable    (advance),
     .in_valid  (twiddle16_valid),
     .in_pos    (twiddle16_pos),
     .in_meta   (twiddle16_meta),
@@ -178,7 +178,7 @@ module ifft1024
   ) u_span8 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[1]),
+    .enable    (advance),
     .in_valid  (span4_valid),
     .in_pos    (span4_pos),
     .in_meta   (span4_meta),
@@ -204,7 +204,7 @@ module ifft1024
   ) u_twiddle64 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[1]),
+    .enable    (advance),
     .in_valid  (span8_valid),
     .in_pos    (span8_pos),
     .in_meta   (span8_meta),
@@ -230,7 +230,7 @@ module ifft1024
   ) u_span16 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[2]),
+    .enable    (advance),
     .in_valid  (twiddle64_valid),
     .in_pos    (twiddle64_pos),
     .in_meta   (twiddle64_meta),
@@ -258,7 +258,7 @@ module ifft1024
   ) u_span32 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[2]),
+    .enable    (advance),
     .in_valid  (span16_valid),
     .in_pos    (span16_pos),
     .in_meta   (span16_meta),
@@ -284,7 +284,7 @@ module ifft1024
   ) u_twiddle256 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[2]),
+    .enable    (advance),
     .in_valid  (span32_valid),
     .in_pos    (span32_pos),
     .in_meta   (span32_meta),
@@ -311,7 +311,7 @@ module ifft1024
   ) u_span64 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[2]),
+    .enable    (advance),
     .in_valid  (twiddle256_valid),
     .in_pos    (twiddle256_pos),
     .in_meta   (twiddle256_meta),
@@ -340,7 +340,7 @@ module ifft1024
   ) u_span128 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[3]),
+    .enable    (advance),
     .in_valid  (span64_valid),
     .in_pos    (span64_pos),
     .in_meta   (span64_meta),
@@ -366,7 +366,7 @@ module ifft1024
   ) u_twiddle1024 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[3]),
+    .enable    (advance),
     .in_valid  (span128_valid),
     .in_pos    (span128_pos),
     .in_meta   (span128_meta),
@@ -393,7 +393,7 @@ module ifft1024
   ) u_span256 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[3]),
+    .enable    (advance),
     .in_valid  (twiddle1024_valid),
     .in_pos    (twiddle1024_pos),
     .in_meta   (twiddle1024_meta),
@@ -419,7 +419,7 @@ module ifft1024
   ) u_span512 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance[3]),
+    .enable    (advance),
     .in_valid  (span256_valid),
     .in_pos    (span256_pos),
     .in_meta   (span256_meta),
