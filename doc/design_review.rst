@@ -116,7 +116,7 @@ First review
        541-row core); passed on run r4 (52.9% of the final layout)
 
 The review also recomputed two margins that are not faults. The backpressure slack
-is about 1,190 cycles per frame pair at the specified rate and about 410 at peak
+is about 1,190 cycles in any window interval at the specified rate and about 410 at peak
 input at 16 channels, and the core tree insertion was expected near 325 ps of its
 350 ps limit. The stock tree of run r2 had 398.6 ps at SS on the routed layout, which
 missed the limit; the trunk tree of run r3 has 256.0 ps. At 8 channels, as built, peak input completes a window every 1,229

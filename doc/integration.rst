@@ -21,9 +21,9 @@ outline, pins and Liberty figures from a set of views, and runs/r6/handoff_figur
 holds them for run r6.
 
 Release 1.2, built by run r8, has the same ports, registers and port budgets. It
-changes the behaviour at the ports in one place: a sink stall of up to the
-backpressure slack less 7 cycles in a pair drops nothing, where release 1.1 drops a
-pair from about 1,106 cycles at 8 channels (section Stream and APB). Its die is 238.5
+changes the behaviour at the ports in one place: the sink may stall the stream as
+the interface specification allows (section Stream format) without a drop, where
+release 1.1 drops pairs on shorter stalls (section Stream and APB). Its die is 238.5
 x 149.0 um (536 rows), the pins keep their sides at new positions, and its scan chains
 are ordered by clock leaf (design specification, sections Floorplan and Scan). The
 tables of these notes were not measured again on run r8, so a chip built on release
@@ -370,11 +370,11 @@ Stream and APB
 
 The stream is an AXI4-Stream master of 32 bits in the core_clk domain. It carries
 two frames of 768 samples per frame pair, 474.07 MS/s on average for both
-polarizations, in bursts of up to one sample per cycle. On release 1.2 the sink may
-hold m_axis_tready low in each pair for as long as the backpressure slack of the
-design specification less 7 cycles (section Rates and sizes, 1,185 cycles at 8
-channels) before whole frame pairs are dropped and counted. Release 1.1 judges the
-stitch sets 83 cycles early and allows about 1,105. The format is given in the
+polarizations, in bursts of up to one sample per cycle. How long the sink may hold
+m_axis_tready low without a drop is given in the interface specification, section
+Stream format. Beyond that, whole frame pairs are dropped and counted. Release 1.1
+judges the stitch sets 83 cycles early and so drops on stalls about 85 cycles
+shorter. The format is given in the
 interface specification, section Stream format.
 
 The register interface is an APB slave with pready and pslverr, 12 address bits and

@@ -361,9 +361,9 @@ in pairs, the X frame of a window and then its Y frame. A transfer takes place o
 every core_clk edge where m_axis_tvalid and m_axis_tready are both high. Once
 m_axis_tvalid is high, m_axis_tdata, m_axis_tuser and m_axis_tlast hold until the
 transfer. m_axis_tvalid may be low between any two samples. m_axis_tready low stalls
-the inverse transform. Stalls that add up to no more than the backpressure slack in
-a pair less 7 cycles (design specification, section Rates and sizes) drop nothing. A
-longer stall makes the next forward pass find its stitch set in use, and that frame
+the inverse transform. Stalls that add up to no more than the backpressure slack less
+7 cycles in any 3,240 consecutive core cycles (design specification, section Rates
+and sizes) drop nothing. A longer stall makes the next forward pass find its stitch set in use, and that frame
 pair is dropped whole. A partial frame is never sent, except when a core reset cuts
 one off.
 

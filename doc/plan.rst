@@ -82,8 +82,8 @@ step takes 67.5 ns.
      - 1,229 cycles
      - 48 time steps of 2S words at 6.4 ns
    * - Backpressure slack
-     - 1,192 cycles per pair, 410 at peak input
-     - 1,192 cycles per pair, none at peak input
+     - 1,192 cycles in any window interval, 410 at peak input
+     - 1,192 cycles in any window interval, none at peak input
      - 3,240 - 2,048 and the peak interval - 2,048
    * - Gap after a frame sent as one burst
      - 782 cycles
@@ -157,15 +157,18 @@ is still being read from it, so every other pass is dropped and a pair leaves ev
 2,458 cycles. The specified rate gives 3,240 cycles per window at every size, with
 no drop.
 
-The backpressure slack is the longest stall of m_axis_tready per pair at the
-specified rate that drops nothing. A set may be written from the cycle after its
+The backpressure slack is the most cycles that m_axis_tready may be low in any 3,240
+consecutive core cycles at the specified rate without a drop. A set may be written from the cycle after its
 last sample is read, and a pass first writes each set at the same point of every
 window. Up to 16 channels the Y read, which ends 2,048 cycles after the X read
 starts, binds, and the slack is 3,240 - 2,048. At 17 and 18 channels the Y set is
 complete only at the end of the pass's Y half (64 x ``CHANNELS`` cycles), which
 outlasts the 1,024-cycle X read, so the slack is 3,240 - 1,024 - 64 x ``CHANNELS``.
 The lane clocks move the completion of a window by up to one lane word (6.4 ns), so
-a stall of up to the slack less 7 cycles drops nothing.
+stalls that add up to no more than the slack less 7 cycles in any 3,240 consecutive
+core cycles drop nothing. The bound is not per pair. While the Y frame of one pair
+leaves, the inverse transform already reads the X set of the next, so a stall there
+delays the next pair as well and adds to the stalls in its own frames.
 
 A lane may send each 48-step frame as one burst. The gap that this leaves sets the
 silence threshold, which therefore depends on S (``ipfb_pkg::silence_cycles``, see
@@ -1414,9 +1417,6 @@ cells) and the floorplan targets (``checks/floorplan.tcl``).
 RTL freeze
 ==========
 
-The RTL (rtl/) and the SRAM models (macros/) are frozen at commit d842d74, the last
-commit that changed them. Every run since then, and the outline above, rests on that
-RTL. The first routed pass called for no RTL change: setup is met, and its misses
-(hold, slew, port buffers, drop at two register files) are taken up in the flow.
-After freeze, an RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason.
+The RTL (rtl/) and the SRAM models (macros/) were last changed at commit cd7bf43, and
+the layout of release 1.2 (run r9) rests on it. An RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.

@@ -17,24 +17,20 @@ blockages pink, pins red). Release 1.1's is in runs/r6/layout.png.
 
 ## Status
 
-Release 1.2 (run r8) is the current signed-off release. Its layout was built by
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` from a clean clone of commit 9e4cef3, moved to
-604e0c8 during detailed routing and to 3f1d4df before the cell ECO ran again, so the cell ECO and
-everything after it come from 3f1d4df (runs/r8.rst). A clean checkout of 3f1d4df rebuilds it with
-the same command. `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed, the
-die-area goal among them), every own check passes except the top check, which stops on a buffer output with no load in the final netlist (runs/r8.rst, 4 errors, 0 misses), signoff/pending is empty, and
-`signoff run signoff/ipfb.toml --release` on the same layout gave SIGNOFF PASS as well (30 groups
-passed, the recorded figures among them; runs/r8/release.txt).
-Each figure below names the run it comes from.
+Release 1.2 is not signed off. Run r8's layout passes `signoff run signoff/ipfb.toml` (SIGNOFF PASS,
+29 groups) and its `--release` form (30 groups), but the own top check fails on it with 0 misses and
+4 errors: every flat session stops on u_ipfb/place2742/Y, a placement buffer that scan stitching had
+left without a load, so the extraction has no parasitics for its net. That check stands in
+signoff/pending. From commit cd7bf43 the stitching stages remove such cells, and the stitching and
+final stages stop on any cell that drives nothing. Run r9 builds the layout again by one
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` from a clean checkout of cd7bf43, and its result is
+not in yet. Each figure below names the run it comes from.
 
-Release 1.2 changes the RTL in one place. The stitch buffer judges each stitch set at the forward
-pass's first write into it, where the corner-turn reader used to judge it 83 cycles earlier, so a
-sink stall of up to the backpressure slack less 7 cycles in a pair drops nothing (design
-specification, section Rates and sizes). On release 1.1 a stall of about 1,106 cycles per pair
-drops a pair at 8 channels, against a slack of 1,192; the testbench's backpressure run fails there.
-Release 1.2 also carries the 536-row outline (238.5 x 149.0 um), the scan chains ordered by clock
-leaf after the tree, the cell ECO's second read of its extraction, and a buffer for clock pins at
-the end of long leaf wires.
+Release 1.2 changes the stream's behaviour in one place. The stitch buffer judges each stitch set at
+the forward pass's first write into it, so the sink may stall the stream as the interface
+specification allows (section Stream format) without a drop. It also carries the 536-row outline
+(238.5 x 149.0 um), the scan chains ordered by clock leaf after the tree, the cell ECO's second read
+of its extraction, and a buffer for clock pins at the end of long leaf wires.
 
 | Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r8, release 1.2 | State |
 |---|---|---|---|
@@ -85,17 +81,14 @@ the pins, buffer trees for high-fanout nets, the trunk clock tree, routing and t
 (threshold swaps, then new cells with the touched nets routed again) to the final layout and GDS,
 the whole sign-off, the own checks, the hand-off views for each mode and corner with the block's
 derates, a top that proves them, and the integration notes of release 1.1. The stitch-set rule is
-mended (a stall within the backpressure slack less 7 cycles drops nothing, checked at 8 and 18
-channels), and the interface and design specifications say so.
+mended, and the interface and design specifications state the backpressure rule that it meets.
 
 Open: the release 1.2 targets marked missed or open above. Hold at FF is +0.7 ps at sign-off on
 release 1.2, under the 5 ps that the flow keeps for flat timing at the chip: the cell ECO's new clock
 buffer for slow clock pins was routed after hold repair had timed its output net without wire
 (runs/r8.rst); an estimate of that net's wire ahead of repair is the fix, not yet made or run. The
 integration notes' tables are release 1.1's (run r6) and were not measured again on run r8. Clock
-tree and full-load power are above run r6's. The top check fails on release 1.2: its flat
-sessions stop on u_ipfb/place2742/Y, a placement buffer whose output net has no load and so no
-parasitics; how the load was lost was not found.
+tree and full-load power are above run r6's. The top check fails on run r8 (Status).
 
 ## Releases
 
@@ -106,7 +99,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | 3f1d4df (stages to detailed route from 9e4cef3, whose layout inputs differ only in the cell ECO's scripts; runs/r8.rst) | 99a9faf | r8 (runs/r8.rst); run r7 (runs/r7.rst) signed off an earlier candidate |
+| 1.2 | not signed off yet: run r8's layout (9e4cef3, cell ECO onward from 3f1d4df) fails the top check; run r9 builds it from cd7bf43 | 99a9faf recorded run r8 | r8 (runs/r8.rst) |
 
 ## Hand-off views
 
