@@ -200,9 +200,17 @@ passes at 1.6% with 0.640 mW idle against 40.28 mW of standard cells at full loa
 (runs/r8/top.txt). Its abstract less flat ranges lie within -1.0 to +0.6 ps, but
 each flat session reports unannotated parasitics at u_ipfb/place2742/Y. In the final
 netlist place2742, a buffer of the placement stage, drives net2741 and nothing else,
-so the extraction has no entry for that net. Which stage took its last load away was
-not found. make stopped there, so ``make port-nets`` was started by hand, and
+so the extraction has no entry for that net. make stopped there, so ``make port-nets`` was started by hand, and
 ``signoff run --release`` was started by hand once the sign-off had written its
 record. The release run gave SIGNOFF PASS, 30 groups passed, the record group's 18
 figures among them (runs/r8/release.txt), and the port nets are in
 runs/r8/port_nets.txt.
+
+The lost load was traced afterwards through the stage databases of this run. In
+3_place.odb place2742 drives the SI pin of u_ifft1024.u_twiddle256.wait_im[44]. In
+3_1_scan.odb it drives nothing, because scan stitching moved that pin to another
+flop's QN net. The same stage left the 13 tie cells of the scan_out ports without a
+load, and three buffers from synthesis drove unused copies of ifft1024's registered
+enable, so 17 cells of the final netlist served no function. Commit cd7bf43 removes
+them at the cause and stops a stage on any such cell, and run r9 (runs/r9.rst) builds
+the layout again.
