@@ -156,7 +156,7 @@ the core. A record of each run is in the file named in the first column.
    * - r8 (r8.rst)
      - 9e4cef3, cell ECO at 3f1d4df
      - 8
-     - release 1.2: stitch sets judged at the first write; one make signoff, cell ECO run twice (clock slew buffer); sign-off passes
+     - stitch sets judged at the first write; one make signoff, cell ECO run twice (clock slew buffer); sign-off passes, top check fails on a buffer without a load
      - +17.3 / 0 (sign-off +17.3)
      - +15.7 SS, +0.7 FF (sign-off)
      - 0
@@ -164,3 +164,14 @@ the core. A record of each run is in the file named in the first column.
      - 234.1 x 144.7
      - 54.49%
      - 81,377 cells with taps
+   * - r9 (r9.rst)
+     - cd7bf43
+     - 8
+     - release 1.2 candidate: no cell without a load; one make signoff from one clean checkout; sign-off passes, top check passes, final utilization 0.004 points over its range
+     - +19.7 / 0 (sign-off +19.7)
+     - +10.7 SS, +8.0 FF (sign-off)
+     - 0
+     - 0 router markers after detailed route, 159 double-spacing markers after the cell ECO; sign-off DRC, routing and LVS pass
+     - 234.1 x 144.7
+     - 54.50%
+     - 81,945 cells with taps

@@ -10,42 +10,41 @@ at a 1.0 GHz core clock with 22 SRAM macros, from SystemVerilog through OpenROAD
 synthesis and the project's own Tcl stages.
 
 
-![final layout, run r8](runs/r8/layout.png)
+![final layout, run r9](runs/r9/layout.png)
 
-The picture is the final layout of run r8, release 1.2 (cells blue, flops darker, macros grey, soft
+The picture is the final layout of run r9, the release 1.2 candidate (cells blue, flops darker, macros grey, soft
 blockages pink, pins red). Release 1.1's is in runs/r6/layout.png.
 
 ## Status
 
-Release 1.2 is not signed off. Run r8's layout passes `signoff run signoff/ipfb.toml` (SIGNOFF PASS,
-29 groups) and its `--release` form (30 groups), but the own top check fails on it with 0 misses and
-4 errors: every flat session stops on u_ipfb/place2742/Y, a placement buffer that scan stitching had
-left without a load, so the extraction has no parasitics for its net. That check stands in
-signoff/pending. From commit cd7bf43 the stitching stages remove such cells, and the stitching and
-final stages stop on any cell that drives nothing. Run r9 builds the layout again by one
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` from a clean checkout of cd7bf43, and its result is
-not in yet. Each figure below names the run it comes from.
+Release 1.2 is not signed off. Its candidate, run r9, was built by one
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean checkout of commit cd7bf43, ECOs
+included (runs/r9.rst). `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed), so did its `--release`
+form (30 groups, runs/r9/release.txt), and every own check passes, the top check among them, except the final floorplan check. The final
+layout fills 54.504% of the core against the design specification's 53.5 to 54.5%, and that miss
+stands in signoff/pending. Each figure below names the run it comes from.
 
 Release 1.2 changes the stream's behaviour in one place. The stitch buffer judges each stitch set at
 the forward pass's first write into it, so the sink may stall the stream as the interface
 specification allows (section Stream format) without a drop. It also carries the 536-row outline
 (238.5 x 149.0 um), the scan chains ordered by clock leaf after the tree, the cell ECO's second read
-of its extraction, and a buffer for clock pins at the end of long leaf wires.
+of its extraction, a buffer for clock pins at the end of long leaf wires, and stages that remove
+and refuse cells without a load.
 
-| Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r8, release 1.2 | State |
+| Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r9, release 1.2 candidate | State |
 |---|---|---|---|
-| Hold at SS and FF at least +5 ps at sign-off, both modes | +4.6 ps at FF | +0.7 ps at FF, +3.9 at TT, +15.7 at SS, both modes | missed: the cell ECO's clock buffer moved eight u_core_clock_control registers later after hold repair had timed its net without wire (runs/r8.rst) |
-| Setup at SS positive, TNS 0, m_axis_tready positive | +19.5 ps | +17.3 ps func, +446.5 ps shift, TNS 0 | met; m_axis_tready at SS not read out for run r8 |
-| Standard-cell area below run r6's | 10,572.6 um² by sign-off's count | 10,502.8 um² | met |
-| Standard-cell power at full load below run r6's | 39.93 mW | 40.28 mW (clock 10.60, sequential 14.91, combinational 14.78) | missed |
-| Clock tree power below run r6's | 10.54 mW | 10.60 mW | missed |
-| Idle standard-cell power below run r6's | 0.589 mW | 0.640 mW (1.6% of full load, runs/r8/power_ratio.txt) | missed |
-| Hold buffers on scan-only hops at most 729 | 2,918 | not counted on run r8 (71 on run r7 before its cell ECO) | open |
-| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.49%, 1.600 (runs/r8/floorplan_final.txt) | met |
-| Clock slew at TT at most 60 ps (sign-off) | 42.6 ps | 43.7 ps | met |
+| Hold at SS and FF at least +5 ps at sign-off, both modes | +4.6 ps at FF | +10.7 ps at SS, +12.1 at TT, +8.0 at FF, both modes | met |
+| Setup at SS positive, TNS 0, m_axis_tready positive | +19.5 ps | +19.7 ps func, +446.5 ps shift, TNS 0 | met; m_axis_tready at SS not read out for run r9 |
+| Standard-cell area below run r6's | 10,572.6 um² by sign-off's count | 10,508.4 um² | met |
+| Standard-cell power at full load below run r6's | 39.93 mW | 40.21 mW (clock 10.53, sequential 14.92, combinational 14.76) | missed |
+| Clock tree power below run r6's | 10.54 mW | 10.53 mW | met |
+| Idle standard-cell power below run r6's | 0.589 mW | 0.620 mW (1.5% of full load, runs/r9/power_ratio.txt) | missed |
+| Hold buffers on scan-only hops at most 729 | 2,918 | not counted on run r9 (71 on run r7 before its cell ECO) | open |
+| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.504%, 1.600 (runs/r9/floorplan_final.txt) | missed by 0.004 points |
+| Clock slew at TT at most 60 ps (sign-off) | 42.6 ps | 47.5 ps | met |
 | IR drop 3% per rail | 2.15% | 2.05% VDD, 1.79% VSS | met |
 
-The table below is release 1.1's (run r6). Run r8's sign-off figures are in runs/r8/signoff.txt and runs/signoff.csv.
+The table below is release 1.1's (run r6). Run r9's sign-off figures are in runs/r9/signoff.txt and runs/signoff.csv.
 
 
 | Target (specification) | Measured | Run | State |
@@ -83,12 +82,10 @@ the whole sign-off, the own checks, the hand-off views for each mode and corner 
 derates, a top that proves them, and the integration notes of release 1.1. The stitch-set rule is
 mended, and the interface and design specifications state the backpressure rule that it meets.
 
-Open: the release 1.2 targets marked missed or open above. Hold at FF is +0.7 ps at sign-off on
-release 1.2, under the 5 ps that the flow keeps for flat timing at the chip: the cell ECO's new clock
-buffer for slow clock pins was routed after hold repair had timed its output net without wire
-(runs/r8.rst); an estimate of that net's wire ahead of repair is the fix, not yet made or run. The
-integration notes' tables are release 1.1's (run r6) and were not measured again on run r8. Clock
-tree and full-load power are above run r6's. The top check fails on run r8 (Status).
+Open: the final floorplan check (54.504% against 53.5 to 54.5%, signoff/pending), which needs a
+larger core or an area recovery ECO and so another layout run, and the release 1.2 targets marked
+missed or open above. The integration notes' tables are release 1.1's (run r6) and were not
+measured again on run r9.
 
 ## Releases
 
@@ -99,7 +96,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | not signed off yet: run r8's layout (9e4cef3, cell ECO onward from 3f1d4df) fails the top check; run r9 builds it from cd7bf43 | 99a9faf recorded run r8 | r8 (runs/r8.rst) |
+| 1.2 | not signed off: run r9's layout, built from cd7bf43, misses the final floorplan check by 0.004 points | this commit's records of run r9 | r9 (runs/r9.rst); run r8 (runs/r8.rst) failed the top check, run r7 (runs/r7.rst) was an earlier candidate |
 
 ## Hand-off views
 
@@ -198,12 +195,16 @@ cache folder.
   and 2.199 pF to 16.23 mm and 2.324 pF, with 17 far-sink buffers against 2. The cause of the tree's
   growth was not analysed.
 - The cell ECO's detailed route on run r7 stopped twice on DRT-1231 at pins that no edit had touched,
-  and its retry, which frees the nets around each such pin, needed three routes. The stage now frees
-  every signal wire and routes from the guides after two such retries; that path has not run on a
-  layout (run r8 routed in one pass both times).
+  and its retry, which frees the nets around each such pin, needed three routes. On run r9 it
+  stopped once, and the second route finished with 159 router markers, each a clock net with a
+  double-spacing rule too close to a rail at a large clock buffer's pin. Sign-off holds such nets to
+  the LEF's spacing and passes, so only the tree's own double spacing is broken there. The stage's
+  last resort, which frees every signal wire and routes from the guides, has not run on a layout.
 - The tree stage's far-sink reach is 50 um, and on run r8 eight registers of the ungated core_clk
   branch 30 to 50 um from their leaf buffer saw 70 ps of clock slew at TT. The cell ECO now buffers
-  such clock pins after the fact; the tree stage itself was not changed.
+  such clock pins after the fact, and its hold repair then times the new buffer's net without wire,
+  which left run r8 at +0.7 ps of hold at FF. Run r9 needed no such buffer. Neither the tree stage
+  nor that timing was changed.
 - The stitch_buffer unit testbench runs at 16 channels only, and the stall edges of runs/r8.rst were
   measured on one set of lane clocks.
 - The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
