@@ -96,7 +96,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | not signed off: run r9's layout, built from cd7bf43, misses the final floorplan check by 0.004 points | this commit's records of run r9 | r9 (runs/r9.rst); run r8 (runs/r8.rst) failed the top check, run r7 (runs/r7.rst) was an earlier candidate |
+| 1.2 | not signed off: run r9's layout, built from cd7bf43, misses the final floorplan check by 0.004 points | d2498bf | r9 (runs/r9.rst); run r8 (runs/r8.rst) failed the top check, run r7 (runs/r7.rst) was an earlier candidate |
 
 ## Hand-off views
 
