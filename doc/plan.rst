@@ -1418,5 +1418,5 @@ RTL freeze
 ==========
 
 The RTL (rtl/) and the SRAM models (macros/) were last changed at commit cd7bf43, and
-the layout of release 1.2 (run r9) rests on it. An RTL change needs a reason from a
-report, a review or a failing test, and its commit names that reason.
+run r9, the layout candidate for release 1.2, rests on it. An RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
