@@ -23,8 +23,8 @@ holds them for run r6.
 Release 1.2, whose candidate is run r9, has the same ports, registers and port budgets. It
 changes the behaviour at the ports in one place: the sink may stall the stream as
 the interface specification allows (section Stream format) without a drop, where
-release 1.1 drops pairs on shorter stalls (section Stream and APB). Its die is 238.5
-x 149.0 um (536 rows), the pins keep their sides at new positions, and its scan chains
+release 1.1 drops pairs on shorter stalls (section Stream and APB). Its die is 239.3
+x 149.6 um (538 rows), the pins keep their sides at new positions, and its scan chains
 are ordered by clock leaf (design specification, sections Floorplan and Scan). The
 tables of these notes were not measured again on run r9, so a chip built on release
 1.2 takes its outline, pins and timing from that release's own views (``make views``)

@@ -737,8 +737,12 @@ Release 1.1 (run r6) used 545 rows, derived from the final layout of run r3, and
 final layout filled 52.9% of that core (18,529 um\ :sup:`2`). Its 4,728 hold
 buffers took 344.7 um\ :sup:`2`, 2,918 of them on scan hops (section Scan). With the
 chains ordered by clock leaf, about 2,700 of those buffers are expected to go, which
-leaves about 18,330 um\ :sup:`2`. At 54% that needs 33,940 um\ :sup:`2` of core, and
-536 rows at 1.6:1 give 33,885 um\ :sup:`2`, so the outline is drawn for 54.1%.
+leaves about 18,330 um\ :sup:`2`. At 54% that needed 33,940 um\ :sup:`2` of core, and
+536 rows at 1.6:1 gave 33,885 um\ :sup:`2`. That outline held 54.09% in run r7, but the
+RTL of release 1.2 (section Rates and sizes) came to 18,469 um\ :sup:`2` in the final
+layout of run r9, 54.50% of it, at the upper end of the range below. At 54% that needs
+34,202 um\ :sup:`2` of core, and 538 rows at 1.6:1 give 34,137 um\ :sup:`2`, so the
+outline is drawn for 54.1% of run r9's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -747,11 +751,11 @@ leaves about 18,330 um\ :sup:`2`. At 54% that needs 33,940 um\ :sup:`2` of core,
    * - Figure
      - Value
    * - Die
-     - 238.5 x 149.0 um (238.464 x 149.040), 35,541 um\ :sup:`2`
+     - 239.3 x 149.6 um (239.328 x 149.580), 35,799 um\ :sup:`2`
    * - Core
-     - 234.1 x 144.7 um (234.144 x 144.720), 33,885 um\ :sup:`2`
+     - 235.0 x 145.3 um (235.008 x 145.260), 34,137 um\ :sup:`2`
    * - Rows
-     - 536 (``CORE_ROWS``), 0.27 um high
+     - 538 (``CORE_ROWS``), 0.27 um high
    * - Margin, die to core
      - 2.16 um on every side, a whole number of rows and of M4 pitches
    * - Utilization of the final layout
@@ -759,8 +763,8 @@ leaves about 18,330 um\ :sup:`2`. At 54% that needs 33,940 um\ :sup:`2` of core,
 
 The core height is set by the number of rows, and the width follows from the 1.6:1
 die. Data flows from west to east. The regions of the plan were drawn for a 210 um
-core, and every x position is stretched by the ratio of the core widths (234.1/210 =
-1.115). The macros keep their size, so the channels between them grow by more than
+core, and every x position is stretched by the ratio of the core widths (235.0/210 =
+1.119). The macros keep their size, so the channels between them grow by more than
 that ratio.
 
 .. list-table::
@@ -769,23 +773,23 @@ that ratio.
 
    * - Region (x from the west core edge)
      - Contents
-   * - 0 to 25.4 um
+   * - 0 to 25.5 um
      - Four lane bands stacked south to north, lane 0 southmost, each a quarter of
-       the core height (36.2 um). The lane buffer is flush with the west edge at the
+       the core height (36.3 um). The lane buffer is flush with the west edge at the
        top of its band, in MY with its pins facing east. The lane pins and rx flops
        use the rest of the band's west edge. The write data, the core-side
-       synchronizers and deskew lie in the 18.4 um east of the lane buffers.
-   * - 25.4 to 76.1 um
+       synchronizers and deskew lie in the 18.5 um east of the lane buffers.
+   * - 25.5 to 76.4 um
      - Corner-turn banks, two flush with the north edge and two with the south edge,
        each pair facing a common channel (MY on the west, R0 on the east). Write
        staging and window reads sit in the middle band.
-   * - 76.1 to 124.5 um
+   * - 76.4 to 125.0 um
      - fft64 with its delay macro on the south edge, bin_select, gain_table,
        apb_regs under the APB pins, the core root gate under core_clk.
-   * - 124.5 to 182.3 um
+   * - 125.0 to 183.0 um
      - Stitch banks X flush with the north edge and Y with the south edge, four per
        edge in two face-to-face pairs.
-   * - 182.3 um to the east edge
+   * - 183.0 um to the east edge
      - ifft1024 delay macros in pipeline order (spans 32, 64 and 128 on the north
        edge, 256 and 512 on the south edge), stream_out at the east edge.
 

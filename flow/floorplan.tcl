@@ -2,13 +2,13 @@ read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl
 
 # outline
-# the die is 1.6:1. Its height is set by the number of rows (536 rows, a 144.72 um core, for 54% of the
-# final layout of run r6 less the hold buffers that the leaf-ordered scan chains save) and a margin of 2.16 um,
+# the die is 1.6:1. Its height is set by the number of rows (538 rows, a 145.26 um core, for 54% of the
+# final layout of run r9, built from the RTL of release 1.2) and a margin of 2.16 um,
 # which is a whole number of rows and of M4 pitches, so a macro on a row edge also has its pins on M4 tracks
 set site_width 0.054
 set row_height 0.270
 set margin 2.16
-set rows 536
+set rows 538
 if {[info exists ::env(CORE_ROWS)]} {
   set rows $::env(CORE_ROWS)
 }

@@ -26,10 +26,13 @@ stands in signoff/pending. Each figure below names the run it comes from.
 
 Release 1.2 changes the stream's behaviour in one place. The stitch buffer judges each stitch set at
 the forward pass's first write into it, so the sink may stall the stream as the interface
-specification allows (section Stream format) without a drop. It also carries the 536-row outline
-(238.5 x 149.0 um), the scan chains ordered by clock leaf after the tree, the cell ECO's second read
+specification allows (section Stream format) without a drop. It also carries a larger outline,
+the scan chains ordered by clock leaf after the tree, the cell ECO's second read
 of its extraction, a buffer for clock pins at the end of long leaf wires, and stages that remove
 and refuse cells without a load.
+Run r9 was laid out on 536 rows (238.5 x 149.0 um). To bring the final utilization back to the middle
+of its range, the outline is now 538 rows (239.3 x 149.6 um, design specification, section Floorplan);
+no layout run on that outline has ended yet.
 
 | Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r9, release 1.2 candidate | State |
 |---|---|---|---|
