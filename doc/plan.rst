@@ -795,8 +795,8 @@ that ratio.
 
 Macros use R0 or MY only and sit flush with the north, south or west core edge.
 Every macro of this kit has its signal pins on its west side in R0, so MY is used
-where the pins must face east. The positions below are those of the 536-row
-outline (run r7), with x measured from the west core edge to the macro's west side.
+where the pins must face east. The positions below are those of the 538-row
+outline (run r10), with x measured from the west core edge to the macro's west side.
 
 .. list-table::
    :header-rows: 1
@@ -816,65 +816,65 @@ outline (run r7), with x measured from the west core edge to the macro's west si
      - 2
      - north and south
      - MY
-     - 24.52
+     - 24.62
    * - corner-turn banks 1 and 3
      - 2
      - north and south
      - R0
-     - 54.32
+     - 54.54
    * - fft64 delay 32
      - 1
      - south
      - R0
-     - 82.51
+     - 82.84
    * - stitch banks 0 and 4
      - 2
      - north and south
      - MY
-     - 120.42
+     - 120.85
    * - stitch banks 1 and 5
      - 2
      - north and south
      - R0
-     - 138.67
+     - 139.16
    * - stitch banks 2 and 6
      - 2
      - north and south
      - MY
-     - 147.96
+     - 148.50
    * - stitch banks 3 and 7
      - 2
      - north and south
      - R0
-     - 166.21
+     - 166.86
    * - ifft1024 delay 32
      - 1
      - north
      - R0
-     - 183.98
+     - 184.63
    * - ifft1024 delay 64
      - 1
      - north
      - R0
-     - 198.56
+     - 199.26
    * - ifft1024 delay 128
      - 1
      - north
      - R0
-     - 215.68
+     - 216.49
    * - ifft1024 delay 256
      - 1
      - south
      - R0
-     - 182.84
+     - 183.55
    * - ifft1024 delay 512
      - 1
      - south
      - R0
-     - 208.49
+     - 209.25
 
 Each macro needs a channel on its pin side wide enough for about five hold buffers
-per input pin. The channels as placed in run r7 are listed below. A soft blockage 6 um deep
+per input pin. The channels as placed in run r10 are listed below. A soft blockage 6 um deep
 covers the mouth of every channel in front of the west pin edge of an R0 macro,
 from the macro to its west neighbour, at the end that opens into the core. There
 are 12 of them.
@@ -886,23 +886,23 @@ are 12 of them.
    * - Channel
      - Width (um)
    * - lane buffers to corner-turn banks 0 and 2
-     - 18.4
+     - 18.5
    * - corner-turn pairs
-     - 13.1
+     - 13.2
    * - corner-turn banks 1 and 3 to the fft64 delay
-     - 11.5
+     - 11.6
    * - stitch pairs
-     - 9.9
+     - 9.9 to 10.0
    * - stitch bank 3 to ifft1024 delay 32
      - 9.4
    * - ifft1024 delay 32 to delay 64
-     - 8.5
+     - 8.6
    * - ifft1024 delay 64 to delay 128
-     - 8.8
+     - 8.9
    * - stitch bank 7 to ifft1024 delay 256
      - 8.3
    * - ifft1024 delay 256 to delay 512
-     - 8.9
+     - 9.0
 
 Signals route on M2 to M7, clocks on M4 to M7. Tap cells (TAPCELL_ASAP7_75t_L)
 stand 50 um apart in a row with neighbouring rows offset by 25 um, so no cell is
@@ -922,7 +922,7 @@ grid above the block would.
 
 Pins sit on M4 on the west and east sides and on M5 on the north and south sides,
 at least eight tracks apart. Positions are from the west or south core edge, as placed
-in run r7.
+in run r10.
 
 .. list-table::
    :header-rows: 1
@@ -933,18 +933,19 @@ in run r7.
      - Count
    * - West
      - lane<n>_data, lane<n>_ctrl, lane<n>_marker, rx_clk<n>, rx_rst_n<n>, within
-       17.4 um starting 1 um above the south end of each lane band
+       the 16.5 um from 1 um above the south end of each lane band to 2 um below its
+       lane buffer
      - 84 (21 per lane)
    * - North
      - core_clk and core_rst_n within 1 um of the centre, APB with pclk and presetn
-       from 83.8 to 115.7 um
+       from 84.2 to 116.1 um
      - 2 + 84
    * - East
      - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tready,
        within 15 um of mid-height
      - 37
    * - South
-     - test_mode, scan_en, scan_in, scan_out, from 104.5 to 114.9 um
+     - test_mode, scan_en, scan_in, scan_out, from 104.9 to 115.3 um
      - 28
 
 
