@@ -20,13 +20,13 @@ with the block's derates for each mode and corner. Tables that still name run r5
 outline, pins and Liberty figures from a set of views, and runs/r6/handoff_figures.txt
 holds them for run r6.
 
-Release 1.2, whose candidate is run r9, has the same ports, registers and port budgets. It
+Release 1.2, whose candidate is run r10, has the same ports, registers and port budgets. It
 changes the behaviour at the ports in one place: the sink may stall the stream as
 the interface specification allows (section Stream format) without a drop, where
 release 1.1 drops pairs on shorter stalls (section Stream and APB). Its die is 239.3
 x 149.6 um (538 rows), the pins keep their sides at new positions, and its scan chains
 are ordered by clock leaf (design specification, sections Floorplan and Scan). The
-tables of these notes were not measured again on run r9, so a chip built on release
+tables of these notes were not measured again on run r10, so a chip built on release
 1.2 takes its outline, pins and timing from that release's own views (``make views``)
 and not from these tables.
 

@@ -175,3 +175,14 @@ the core. A record of each run is in the file named in the first column.
      - 234.1 x 144.7
      - 54.50%
      - 81,945 cells with taps
+   * - r10 (r10.rst)
+     - 1308974
+     - 8
+     - release 1.2: 538 rows; one make signoff from one clean checkout; sign-off, --release and every own check pass
+     - +25.2 / 0 (sign-off +25.2)
+     - +19.3 SS, +7.9 FF (sign-off)
+     - 0
+     - 0 router markers after detailed route and after the cell ECO; sign-off DRC, routing and LVS pass
+     - 235.0 x 145.3
+     - 54.08%
+     - 81,836 cells with taps

@@ -10,44 +10,44 @@ at a 1.0 GHz core clock with 22 SRAM macros, from SystemVerilog through OpenROAD
 synthesis and the project's own Tcl stages.
 
 
-![final layout, run r9](runs/r9/layout.png)
+![final layout, run r10](runs/r10/layout.png)
 
-The picture is the final layout of run r9, the release 1.2 candidate (cells blue, flops darker, macros grey, soft
+The picture is the final layout of run r10, the release 1.2 candidate (cells blue, flops darker, macros grey, soft
 blockages pink, pins red). Release 1.1's is in runs/r6/layout.png.
 
 ## Status
 
-Release 1.2 is not signed off. Its candidate, run r9, was built by one
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean checkout of commit cd7bf43, ECOs
-included (runs/r9.rst). `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed), so did its `--release`
-form (30 groups, runs/r9/release.txt), and every own check passes, the top check among them, except the final floorplan check. The final
-layout fills 54.504% of the core against the design specification's 53.5 to 54.5%, and that miss
-stands in signoff/pending. Each figure below names the run it comes from.
+Release 1.2 is not signed off. Its candidate, run r10, was built by one
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean checkout of commit 1308974, ECOs
+included (runs/r10.rst). `signoff run signoff/ipfb.toml` gave SIGNOFF PASS (29 groups passed), and
+every own check passes, the final floorplan check (54.08%) and the top check among them. The first
+`--release` run on the same build gave SIGNOFF FAIL: its rtl group found 4,547 of 9,176 registers'
+next states and 78 of 1,717 macro inputs different from the RTL (runs/r10/release_1.txt), where the
+plain run had proved 9,221 of 9,225 registers on the same files. The cause was not found; that run
+shared the machine with the views and own checks. A second `--release` run had not ended when this
+was written, and the miss stands in signoff/pending. Each figure below names the run it comes from.
 
 Release 1.2 changes the stream's behaviour in one place. The stitch buffer judges each stitch set at
 the forward pass's first write into it, so the sink may stall the stream as the interface
-specification allows (section Stream format) without a drop. It also carries a larger outline,
-the scan chains ordered by clock leaf after the tree, the cell ECO's second read
+specification allows (section Stream format) without a drop. It also carries the 538-row outline
+(239.3 x 149.6 um), the scan chains ordered by clock leaf after the tree, the cell ECO's second read
 of its extraction, a buffer for clock pins at the end of long leaf wires, and stages that remove
 and refuse cells without a load.
-Run r9 was laid out on 536 rows (238.5 x 149.0 um). To bring the final utilization back to the middle
-of its range, the outline is now 538 rows (239.3 x 149.6 um, design specification, section Floorplan);
-no layout run on that outline has ended yet.
 
-| Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r9, release 1.2 candidate | State |
+| Target (design specification, section Area, power and hold targets) | Run r6, release 1.1 | Run r10, release 1.2 candidate | State |
 |---|---|---|---|
-| Hold at SS and FF at least +5 ps at sign-off, both modes | +4.6 ps at FF | +10.7 ps at SS, +12.1 at TT, +8.0 at FF, both modes | met |
-| Setup at SS positive, TNS 0, m_axis_tready positive | +19.5 ps | +19.7 ps func, +446.5 ps shift, TNS 0 | met; m_axis_tready at SS not read out for run r9 |
-| Standard-cell area below run r6's | 10,572.6 um² by sign-off's count | 10,508.4 um² | met |
-| Standard-cell power at full load below run r6's | 39.93 mW | 40.21 mW (clock 10.53, sequential 14.92, combinational 14.76) | missed |
-| Clock tree power below run r6's | 10.54 mW | 10.53 mW | met |
-| Idle standard-cell power below run r6's | 0.589 mW | 0.620 mW (1.5% of full load, runs/r9/power_ratio.txt) | missed |
-| Hold buffers on scan-only hops at most 729 | 2,918 | not counted on run r9 (71 on run r7 before its cell ECO) | open |
-| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.504%, 1.600 (runs/r9/floorplan_final.txt) | missed by 0.004 points |
-| Clock slew at TT at most 60 ps (sign-off) | 42.6 ps | 47.5 ps | met |
-| IR drop 3% per rail | 2.15% | 2.05% VDD, 1.79% VSS | met |
+| Hold at SS and FF at least +5 ps at sign-off, both modes | +4.6 ps at FF | +19.3 ps at SS, +13.0 at TT, +7.9 at FF, both modes | met |
+| Setup at SS positive, TNS 0, m_axis_tready positive | +19.5 ps | +25.2 ps func, +405.2 ps shift, TNS 0; m_axis_tready +25.2 ps at SS (runs/r10/interface_slack.txt) | met |
+| Standard-cell area below run r6's | 10,572.6 um² by sign-off's count | 10,499.2 um² | met |
+| Standard-cell power at full load below run r6's | 39.93 mW | 40.19 mW (clock 10.52, sequential 14.93, combinational 14.74) | missed |
+| Clock tree power below run r6's | 10.54 mW | 10.52 mW | met |
+| Idle standard-cell power below run r6's | 0.589 mW | 0.627 mW (1.6% of full load, runs/r10/power_ratio.txt) | missed |
+| Hold buffers on scan-only hops at most 729 | 2,918 | 52 of 1,794 (runs/r10/cell_classes.txt) | met |
+| Final utilization 53.5 to 54.5%, aspect 1.600 within 1% | 52.9%, 1.600 | 54.08% of 34,137 um², 1.600 (runs/r10/floorplan_final.txt) | met |
+| Clock slew at TT at most 60 ps (sign-off) | 42.6 ps | 45.6 ps | met |
+| IR drop 3% per rail | 2.15% | 2.47% VDD, 2.53% VSS | met |
 
-The table below is release 1.1's (run r6). Run r9's sign-off figures are in runs/r9/signoff.txt and runs/signoff.csv.
+The table below is release 1.1's (run r6). Run r10's sign-off figures are in runs/r10/signoff.txt and runs/signoff.csv.
 
 
 | Target (specification) | Measured | Run | State |
@@ -85,10 +85,10 @@ the whole sign-off, the own checks, the hand-off views for each mode and corner 
 derates, a top that proves them, and the integration notes of release 1.1. The stitch-set rule is
 mended, and the interface and design specifications state the backpressure rule that it meets.
 
-Open: the final floorplan check (54.504% against 53.5 to 54.5%, signoff/pending), which needs a
-larger core or an area recovery ECO and so another layout run, and the release 1.2 targets marked
-missed or open above. The integration notes' tables are release 1.1's (run r6) and were not
-measured again on run r9.
+Open: the `--release` run on run r10, whose first attempt failed the rtl group where the plain run
+passed it (signoff/pending), and the release 1.2 targets marked missed above (full-load and idle
+standard-cell power). The integration notes' tables are release 1.1's (run r6) and were not
+measured again on run r10.
 
 ## Releases
 
@@ -99,7 +99,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | not signed off: run r9's layout, built from cd7bf43, misses the final floorplan check by 0.004 points | d2498bf | r9 (runs/r9.rst); run r8 (runs/r8.rst) failed the top check, run r7 (runs/r7.rst) was an earlier candidate |
+| 1.2 | not signed off: run r10's layout, built from 1308974, passes sign-off and every own check, and its first `--release` run failed the rtl group | the commit that adds runs/r10.rst | r10 (runs/r10.rst); run r9 (runs/r9.rst) missed the final floorplan check by 0.004 points, run r8 (runs/r8.rst) failed the top check |
 
 ## Hand-off views
 
@@ -201,13 +201,20 @@ cache folder.
   and its retry, which frees the nets around each such pin, needed three routes. On run r9 it
   stopped once, and the second route finished with 159 router markers, each a clock net with a
   double-spacing rule too close to a rail at a large clock buffer's pin. Sign-off holds such nets to
-  the LEF's spacing and passes, so only the tree's own double spacing is broken there. The stage's
+  the LEF's spacing and passes, so only the tree's own double spacing is broken there. On run r10
+  the one route ended clean; why run r9's could not clear the markers was not found. The stage's
   last resort, which frees every signal wire and routes from the guides, has not run on a layout.
 - The tree stage's far-sink reach is 50 um, and on run r8 eight registers of the ungated core_clk
   branch 30 to 50 um from their leaf buffer saw 70 ps of clock slew at TT. The cell ECO now buffers
   such clock pins after the fact, and its hold repair then times the new buffer's net without wire,
-  which left run r8 at +0.7 ps of hold at FF. Run r9 needed no such buffer. Neither the tree stage
+  which left run r8 at +0.7 ps of hold at FF. Runs r9 and r10 needed no such buffer. Neither the tree stage
   nor that timing was changed.
+- The 64x64 register files have no macro grid of their own; their M4 supply bars are reached only by
+  the core grid's M5 straps that happen to cross them. On run r10 the delay-128 register file moved
+  0.81 um east with the wider core and is crossed by one VSS strap instead of two, and the static
+  drop rose from 2.05% / 1.79% (run r9) to 2.47% / 2.53% there, under the 3% limit.
+- On run r10 the first `signoff run --release` failed the rtl group on the same netlist and RTL that
+  the plain run proved; the cause was not found (runs/r10.rst).
 - The stitch_buffer unit testbench runs at 16 channels only, and the stall edges of runs/r8.rst were
   measured on one set of lane clocks.
 - The tree stage levels the ungated core_clk branch with placement parasitics. The ECO stage levels
