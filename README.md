@@ -99,7 +99,7 @@ rebuilt by `make signoff THREADS=14` in a clean checkout of the commit its layou
 |---|---|---|---|
 | 1.0 | fcc27ad | fd920ad | r5 (runs/r5.rst) |
 | 1.1 | 660926c, views and own checks at cbb4afe | 03d006a | r6 (runs/r6.rst) |
-| 1.2 | not signed off: run r10's layout, built from 1308974, passes sign-off and every own check, and its first `--release` run failed the rtl group | the commit that adds runs/r10.rst | r10 (runs/r10.rst); run r9 (runs/r9.rst) missed the final floorplan check by 0.004 points, run r8 (runs/r8.rst) failed the top check |
+| 1.2 | not signed off: run r10's layout, built from 1308974, passes sign-off and every own check, and its first `--release` run failed the rtl group | 9bd6622 | r10 (runs/r10.rst); run r9 (runs/r9.rst) missed the final floorplan check by 0.004 points, run r8 (runs/r8.rst) failed the top check |
 
 ## Hand-off views
 
