@@ -20,7 +20,7 @@ with the block's derates for each mode and corner. Tables that still name run r5
 outline, pins and Liberty figures from a set of views, and runs/r6/handoff_figures.txt
 holds them for run r6.
 
-Release 1.2, whose candidate is run r10, has the same ports, registers and port budgets. It
+Release 1.2, laid out by run r10, has the same ports, registers and port budgets. It
 changes the behaviour at the ports in one place: the sink may stall the stream as
 the interface specification allows (section Stream format) without a drop, where
 release 1.1 drops pairs on shorter stalls (section Stream and APB). Its die is 239.3

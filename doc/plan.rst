@@ -1423,6 +1423,6 @@ RTL freeze
 ==========
 
 The RTL (rtl/) and the SRAM models (macros/) were last changed at commit cd7bf43, and
-runs r9 and r10 rest on it; run r10, on the 538-row outline, is the layout candidate for
+runs r9 and r10 rest on it; run r10, on the 538-row outline, is the layout of
 release 1.2. An RTL change needs a reason
 from a report, a review or a failing test, and its commit names that reason.

@@ -12,7 +12,7 @@ The clone was not moved during the run, so every stage, both ECOs, the sign-off,
 views and every own check come from 1308974, and make ended without an error.
 ``signoff run signoff/ipfb.toml --release -j 3`` was started by hand in the same clone
 once the sign-off had written its record, while the views and own checks ran; it failed
-(below), and a second one with ``-j 14`` was started on the idle machine at 14:37.
+(below), and a second one with ``-j 14`` on the idle machine passed.
 ``make cell-classes RUN=r10`` and ``make interface-slack RUN=r10`` ran on the same
 build after make had ended.
 
@@ -169,6 +169,9 @@ inputs in 1,582 s; the release run counted 9,103 registers' clocks and took 4,21
 input file changed between the two runs (their dates stand at 11:42 to 11:46), and run
 r9's release run passed this group on the same RTL. The cause was not found: the
 register pairing differs between two runs on the same files, and the release run
-shared the machine with up to twelve other threads. The miss stands in signoff/pending
-under release-run. A second release run on the idle machine had not ended when this
-record was written.
+shared the machine with up to twelve other threads. The first run's result stays in
+runs/r10/release_1.txt and in signoff/pending under release-run.
+
+The second release run (14:37 to 15:12, ``-j 14``, nothing else running) gave SIGNOFF
+PASS, 30 groups (runs/r10/release.txt); its rtl group passed 7 of 7 items in 1,636 s,
+with the same counts as the plain run.

@@ -178,7 +178,7 @@ the core. A record of each run is in the file named in the first column.
    * - r10 (r10.rst)
      - 1308974
      - 8
-     - release 1.2: 538 rows; one make signoff from one clean checkout; sign-off, --release and every own check pass
+     - release 1.2: 538 rows; one make signoff from one clean checkout; sign-off and every own check pass; first --release run fails rtl, second passes
      - +25.2 / 0 (sign-off +25.2)
      - +19.3 SS, +7.9 FF (sign-off)
      - 0
